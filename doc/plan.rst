@@ -1,0 +1,523 @@
+Callisto-MLG plan
+=================
+
+Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7.
+Four SerDes lanes of 25.78125 Gb/s carry twenty MLG PCS lanes. We lock,
+deskew and reorder those lanes, rebuild the 10GBASE-R and 40GBASE-R streams
+they carry, and hand the streams to ten 66-bit host lanes with valid and
+credit. The core clock is 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The
+PHY holds eight copies of the block, one per port, so the block is hardened
+once and its views must stand alone.
+
+This document is the specification. The bit formats, ports, registers and the
+outcome of every collision are in doc/interface.rst, and the notes for chip
+integration are in doc/integration.rst. The MLG lane structure follows the OIF
+Multi-Link Gearbox Implementation Agreement. Every bit-level rule that the
+block depends on is stated in doc/interface.rst, so that verification does not
+depend on the agreement.
+
+Figures marked as estimates are derived here, not measured. The SRAM macro
+has a typical view only, so every timing figure that involves it is an estimate
+and carries a 10% derate.
+
+Data path and rates
+-------------------
+
+The rates set the structure.
+
+==============================  ==============================================
+Quantity                        Value
+==============================  ==============================================
+SerDes lane                     25.78125 Gb/s, 80 bits per rx_clk cycle
+rx_clk                          322.265625 MHz nominal, within 100 ppm
+PCS lane                        5.15625 Gb/s, 78.125 M blocks/s
+Block interval of one lane      12.8 core cycles, 4.125 rx_clk cycles
+Twenty lanes                    1.5625 G blocks/s
+Deskew readers                  2 blocks per core cycle, 78% loaded
+10G stream (2 lanes)            156.25 M blocks/s
+40G stream (8 lanes)            625 M blocks/s on 4 host lanes
+==============================  ==============================================
+
+Each lane partition (``lane_rx``) works on rx_clk up to its lane FIFOs:
+
+1. An input register takes the 80-bit word, and the deinterleave gives each of
+   the five PCS lanes 16 bits a cycle.
+2. Block sync is a 16-to-66 gearbox with slip and the block lock state machine
+   on sync headers.
+3. Marker lock finds the MLG marker at the spacing that MARKER_SPACING sets.
+   The marker's lane number names the logical lane. BIP3 is accumulated
+   between markers and checked against each marker's BIP field.
+4. A lane FIFO per lane, 67 bits wide (block and marker flag), crosses into
+   core_clk. Its depth ``FIFO_DEPTH`` is even, from 4 to 16, default 8.
+5. An output register per lane (core_clk) drives valid, block and marker flag
+   at the partition's north edge.
+
+The top (``callisto_mlg``) works on core_clk:
+
+1. Ingress. A two-entry staging buffer per lane returns credits to its
+   partition.
+2. Deskew banks. Bank k (0 to 4) holds flat lanes 4k to 4k+3, each in a ring
+   of 64 blocks. Reads win over writes, and a staged write that has waited 8
+   cycles takes the bank ahead of reads.
+3. Deskew control. It records each lane's marker address, builds the logical
+   lane map, and starts a stream once all of its lanes are mapped, hold marker
+   lock and hold an unexpired marker. Two readers take two blocks a cycle from
+   two different banks.
+4. Reorder and stream map. Logical lanes 2j and 2j+1 form 10G stream j. With
+   octet m in 40G mode, logical lanes 8m to 8m+7 form one 40GBASE-R stream on
+   host lanes 4m to 4m+3.
+5. Stream units, one per host lane. Each removes MLG markers, descrambles,
+   inserts idles by count and scrambles again. Units 0 and 4 also carry a 40G
+   stream at two blocks a cycle and regenerate its 40GBASE-R markers.
+6. Elastic buffers. Pair e holds 128 blocks for each of host lanes 2e and
+   2e+1, with a 4-entry write queue per host lane and a write-through path.
+7. Host output. A host lane sends only while it holds a credit.
+8. Registers. An AXI4-Lite slave on ctl_clk.
+
+Rate is restored by count and the output is not paced. For every MLG marker
+removed, one idle block is inserted right after the next idle, less one for every
+40GBASE-R marker regenerated, so each stream leaves at exactly the rate at
+which its lanes arrived. No idle is ever deleted. That limits the marker
+spacing to 16384 blocks, where a 40G stream's removed and regenerated markers
+balance. The host must therefore return credits at the far end's rate plus
+100 ppm.
+
+Lane FIFO
+~~~~~~~~~
+
+The FIFO pointers step through 2 x ``FIFO_DEPTH`` codes from the middle of the
+reflected Gray code of width w = clog2(2 x ``FIFO_DEPTH``). Step p has the code
+gray(p + (2^w - 2 x ``FIFO_DEPTH``) / 2), so every step, the wrap included,
+changes exactly one bit at any even depth. Each pointer crosses through one
+``sync_cell`` per bit. On the read side the decision is one core cycle:
+synchronized write pointer, Gray decode, compare, read enable. A read also
+needs a credit from the top, counted inside the partition, so no combinational
+path crosses the partition edge.
+
+A FIFO is flushed by a request and acknowledge handshake between its two sides.
+
+- A side raises its request when its own reset asserts (for the write side, its
+  rx reset or a lane disable) and holds it until that reset has ended and the
+  other side's acknowledge has been seen.
+- The other side, on seeing the request, stops using the first side's pointer,
+  clears its own pointer to step 0, and raises its acknowledge. The
+  acknowledge falls after the request falls.
+- The side in reset clears its own pointer only after it sees the
+  acknowledge, so no pointer is cleared while the other side may still sample
+  it.
+- A side uses the other side's pointer only while all four handshake signals
+  are low, and waits 2 further cycles after they fall.
+
+Blocks in the FIFO at a flush are dropped.
+
+Memories
+--------
+
+Twenty ``fakeram7_256x34`` macros (8.93 x 42 um, single port, pins on the left
+edge on M4) sit in the top in ten pairs. Each pair is one ``sram_256x68``
+wrapper with registered inputs and a registered output. A request presented in
+cycle t is written at the start of t+2, or its read data is valid during t+3.
+The macro's clock-to-output is 0.218 ns in its typical view (0.7 V, 25 C),
+0.24 ns with the derate, and a register follows it directly.
+
+==============  =====  ================================  ==============================  ==================
+Use             Pairs  Entry                             Organisation                    Load per cycle
+==============  =====  ================================  ==============================  ==================
+Deskew bank     5      block, marker flag, spare bit     4 lanes x 64 blocks (819 ns)    0.31 wr + 0.31 rd
+Elastic buffer  5      block (66 of 68 bits)             2 host lanes x 128 blocks       0.31 wr + 0.31 rd
+==============  =====  ================================  ==============================  ==================
+
+The elastic load is an upper figure, because a block that passes by
+write-through never enters the memory.
+
+The deskew address is {lane in bank, ring address[5:0]} and the elastic
+address is {host lane bit, pointer[6:0]}. A ring of 64 blocks spans 819 ns.
+Two entries are kept for the pipeline, so the skew limit is 62 blocks, or
+794 ns, which meets the requirement of about 800 ns.
+
+Clocks
+------
+
+============  ====================================  =========  ==============  =================
+Clock         Source                                Period     Setup / hold    Insertion / skew
+                                                               uncertainty     limit
+============  ====================================  =========  ==============  =================
+core_clk      west pin                              1.000 ns   30 / 10 ps      590 / 100 ps
+ctl_clk       core_clk / 2 at the clock entry       2.000 ns   60 / 10 ps      420 ps
+rx_clk0..3    south pins, one per partition         3.1027 ns  90 / 10 ps      500 / 80 ps
+============  ====================================  =========  ==============  =================
+
+rx_clk is constrained at 322.27 MHz plus 100 ppm. The four rx clocks are
+asynchronous to each other and to core_clk, and every crossing goes through a
+``sync_cell`` or a Gray pointer. The 40 Gray pointer buses (two per lane) must
+arrive within 150 ps of each other bit to bit, and within 700 ps from launch to
+the first synchronizer flop, at both corners.
+
+The divider is a flop (``ctl_divider``) toggling on core_clk, followed by a
+``clock_mux`` whose select is test_mode. ctl_clk is a generated clock on the
+mux output. Its phase leaves on ``ctl_phase``, a core_clk flop that is high in
+exactly the core cycle that begins with a rising edge of ctl_clk. The
+registers' configuration outputs are ctl_clk flops read directly by core_clk
+logic, and status is read from core_clk flops directly. Both paths are
+synchronous and timed. Write strobes that must act once in core_clk cross as
+toggles with an edge detector.
+
+Resets
+------
+
+Every domain has its own active-low reset pin, synchronized by a
+``reset_sync`` in the domain that uses it. Every flop with a reset uses it
+synchronously, because no ASAP7 scan flop has an asynchronous reset. A clock
+gate is therefore forced open while its domain is in reset and while its FIFO
+is being flushed, so that gated flops see their reset. A disabled lane or unit is held in reset and
+leaves it only after its gate has been open for 4 cycles.
+
+Each reset alone does this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Synchronized in the clock entry and inside each partition. The partition
+       read sides flush their FIFOs, their credits return to 2 and
+       ``lane_valid`` goes low. Ingress, deskew, stream units, elastic buffers
+       and host lanes reset. ``host_ready`` is low during the reset and for 16
+       core cycles after. The core_clk status state (BIP counts, sticky bits,
+       lane map, stream alignment) clears. The rx sides keep lock and refill
+       after the flush. ctl_clk, the register block and AXI keep running.
+   * - ``axi_aresetn``
+     - Synchronized into core_clk in the clock entry. The ctl_clk domain reset
+       ``ctl_rst_n`` is a core_clk flop, asserted while the synchronized pin is
+       low and for 8 core cycles (4 ctl_clk cycles) after it rises. The
+       register block and the AXI slave reset, and every RW field returns to
+       its reset value with the consequences that doc/interface.rst gives for a
+       write of that value. Status and counters are not reset. The data path
+       runs on.
+   * - ``rx_rst_n<p>``
+     - Synchronized in rx_clk<p> inside partition p. Its five lanes lose block
+       and marker lock and their FIFOs flush. The core side keeps running.
+       Streams that use those lanes stop with ALIGN_LOSS and restart on fresh
+       markers.
+
+The divider is held, with ctl_clk stopped low, only while both synchronized
+core_rst_n and synchronized axi_aresetn are asserted. Whichever is released
+first restarts ctl_clk, and ``ctl_rst_n`` stays asserted for 8 core cycles
+after axi_aresetn is released. The register block therefore sees its reset on
+at least 4 ctl_clk edges in every order of release, and no AXI port accepts a
+transfer while the logic behind it is in reset.
+
+Modes
+-----
+
+==========  =========  =======  ==============================================
+Mode        test_mode  scan_en  Clocks
+==========  =========  =======  ==============================================
+``func``    0          0        as in Clocks above
+``shift``   1          1        every clock from its pin at 10 ns (100 MHz),
+                                ctl_clk is core_clk through the mux
+==========  =========  =======  ==============================================
+
+In shift mode each ``reset_sync`` passes its pin straight through and every
+clock gate is held open by its test enable. The design is full scan with 11
+chains. Each partition has one chain on rx_clk and one on core_clk, and the top
+has two chains on core_clk and one on ctl_clk.
+
+Levels
+------
+
+Two levels are hardened. ``lane_rx`` is hardened once and placed four times as
+``u_lane0`` to ``u_lane3``. The top ``callisto_mlg`` holds the partitions, the
+twenty macros and the top logic. Their sign-off configurations are
+signoff/lane_rx.toml and signoff/callisto_mlg.toml.
+
+Floorplan
+---------
+
+Data flows from south to north. The SerDes enter on the south edge, host lanes
+leave on the north edge, and AXI and core_clk enter on the west edge. The test
+ports are on the east edge.
+
+Partition size
+~~~~~~~~~~~~~~
+
+We estimate the ASAP7 cell mix of a partition before synthesis. About 4,700 of
+its 26,000 cells are flops (the FIFOs alone hold 5 x 8 x 67 = 2,680 bits), and
+as scan flops they take 0.36 um^2 each (1.35 x 0.27 um). The other 21,300
+cells average about 0.08 um^2, between a small NAND2 at 0.06 um^2 and an AO22
+or XOR2 at 0.13 um^2. That gives about 3,400 to 3,500 um^2 of cells, an
+average of 0.13 um^2 a cell. These are estimates until the first synthesis.
+
+At the 58% starting utilization a partition needs about 6,000 um^2. We take
+75 um wide by 80 um tall.
+
+Inside a partition the input register and deinterleave lie along the south
+edge, five lane columns run north, the FIFOs form a row near the north edge,
+and the read side and output registers lie along the north edge. Each FIFO's
+two pointer registers and their synchronizers are placed together, so that the
+Gray buses are short and even.
+
+Die outline
+~~~~~~~~~~~
+
+Four partitions with three 12 um channels and a 12 um margin at each end make
+the die 4 x 75 + 3 x 12 + 2 x 12 = 360 um wide. The outline is about twice as
+wide as tall, so it is 180 um tall. The bands from south to north are:
+
+=====================  ============  ======  =================================================
+Band                   y (um)        Height  Contents
+=====================  ============  ======  =================================================
+SerDes strip           0 to 4        4       the top's buffers for the rx pins
+Partitions             4 to 84       80      ``u_lane0`` (west) to ``u_lane3`` (east)
+Ingress and trunk      84 to 96      12      ingress staging, the core_clk trunk
+Macro row              96 to 138     42      ten SRAM pairs, D0 E0 D1 E1 ... D4 E4
+Logic                  138 to 176    38      deskew control, read bus, stream units, host registers
+North strip            176 to 180    4       host pin buffers
+=====================  ============  ======  =================================================
+
+The AXI register block and the clock entry sit at the west end of the logic
+band. The read bus is two blocks wide and runs east to west.
+
+The top's own 17,000 cells take about 2,200 um^2 at the same average area,
+against about 32,000 um^2 of the die outside the partitions and macros. The
+outline is therefore set by the partition row and the macro row, not by the
+top's logic.
+
+Channels and the macro row
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Channels between partitions are 12 um wide, the most the requirements
+  allow. They keep the partitions apart and leave rows for top buffers.
+- In each pair one macro is mirrored, so that both face their pins into a
+  shared channel of at least 14 um. The channel holds the wrapper's
+  registers and hold buffers. A pair is 8.93 + 14 + 8.93 = 31.9 um wide.
+- Ten pairs take 319 um of the 336 um between the end margins, which leaves
+  about 1.9 um between neighbouring pairs. Every gap under 14 um gets a
+  placement blockage, because rows there get no taps.
+- Each deskew pair sits over the partition lanes it stores, and each elastic
+  pair under the pins of its two host lanes.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+Pins on the north and south edges are on M5 (vertical, pitch 0.048 um), and
+pins on the west and east edges on M4 (horizontal, pitch 0.048 um).
+
+==========  =======================================================  ====  ===========  =======  ==============
+Edge        Ports                                                    Pins  Length (um)  Tracks   Tracks per pin
+==========  =======================================================  ====  ===========  =======  ==============
+Top north   host_data0..9, host_valid0..9, host_credit0..9,          681   360          7,500    11.0
+            host_ready
+Top south   rx_clk0..3, rx_rst_n0..3, rx_data0..3                    328   360          7,500    22.9
+Top west    core_clk, core_rst_n, axi_aresetn, AXI (106 bits),       110   180          3,750    34
+            ctl_phase
+Top east    test_mode, scan_en, scan_in, scan_out                    24    180          3,750    156
+lane_rx N   core_clk, core_rst_n, lane_*, cfg_*, sts_*, test ports   382   75           1,562    4.1
+lane_rx S   rx_clk, rx_rst_n, rx_data                                82    75           1,562    19
+==========  =======================================================  ====  ===========  =======  ==============
+
+The north edge of a partition is the densest, with one pin every 0.196 um. At
+two tracks a pin the 382 pins would need 37 um, so the pin count does not
+limit the partition's 75 um width. The host pins of one elastic pair (136)
+over its 31.9 um give 4.9 tracks a pin.
+
+Clock tree
+~~~~~~~~~~
+
+core_clk enters at the west at the height of the trunk band. A pre-placed
+trunk of BUFx12 repeaters on M6 and M7, with a double-width rule, runs along
+that band, and a balanced tree fans out from it to the four partition pins
+(on their north edges), the ten pair channels and the top's flops. A partition
+pin is tapped early by the partition's own insertion delay, and gated branches
+are tapped one level early to absorb the gate.
+
+The insertion estimate takes 0.5 ps/um of repeated trunk, 60 ps of entry and
+root, 120 ps inside a partition or 80 ps of top leaves, and 40 ps for a clock
+gate. All figures are estimates.
+
+========================  ============================  ==========================
+Step                      North-east host register      East partition read side
+========================  ============================  ==========================
+Entry and root            60 ps                         60 ps
+Trunk                     450 um, 225 ps                316 um, 158 ps
+Partition tree or leaves  80 ps                         120 ps
+Clock gate                40 ps                         none
+Sum                       405 ps                        338 ps
+========================  ============================  ==========================
+
+The tree is balanced to its latest sink. Taking the largest step of each kind
+together (225 + 60 + 120 + 40 = 445 ps) bounds it at about 450 ps. With the 5%
+late derate that is 473 ps, and we carry 490 ps as the upper estimate to allow
+for the trunk's path around the macro row. That leaves at least 100 ps against
+the 590 ps limit. The first placed top checks this with a trial tree.
+
+Each rx_clk tree lives inside its partition and is fed from the pin directly
+below it, a path of a few um plus the partition's tree. The ctl_clk tree is
+local to the west end. Its insertion counts from the core_clk pin through the
+divider and the mux.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M5 and bring power pins out on M5. The top
+routes signals up to M7, crosses the partitions on M6 and M7, and carries power
+on M8 and M9, fed at bump points on M9 that doc/integration.rst lists.
+
+The static IR drop limit is 3% per rail, with each SRAM taken at 2 mW. Because
+a partition's drop adds to the top's drop at its power pins, the limit is
+shared out as 0.5% inside a partition and 2.5% in the top. At the typical
+corner's 0.7 V this is 3.5 mV and 17.5 mV. The partition gets the small share
+because the top feeds it on every one of its M5 straps, so its own drop is
+only the path from M5 down to the cell rails, while the top carries all of the
+block's current from the bumps.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+With lanes aligned, elastic buffers empty, credits held and no bank
+contention, a block leaves on its host lane at most 14 core cycles after the
+last block of its row left a partition output register. The first block of a
+row takes 11 cycles:
+
+=====  ===============================================
+Cycle  Stage
+=====  ===============================================
+0      last block of the row in a partition output register
+1      ingress staging
+2      bank input register
+3      SRAM write
+4      read select into the bank input register
+5      SRAM read
+6      read register
+7      read bus and reorder
+8      marker removal and descramble
+9      idle insertion and scramble
+10     elastic write-through
+11     host register, first block of the row
+12     second block of a 10G row
+14     last block of a 40G row (8 blocks at two a cycle: 11, 12, 13, 14)
+=====  ===============================================
+
+The single-port elastic path without write-through would add 4 cycles, so
+the write-through is required.
+
+At the ports the partition adds its own bound. A block leaves ``lane_valid``
+at most 6 rx_clk plus 5 core_clk cycles after the rx_clk edge that sampled
+its last bit. At the pins a block therefore leaves on ``host_valid`` at most
+6 rx_clk + 19 core_clk cycles after the rx_clk edge that sampled the last bit
+of the last block of its row, 37.6 ns at 3.1027 ns.
+
+Bank ports
+~~~~~~~~~~
+
+In every 12.8 core cycles each bank takes 4 writes (one per lane) and gives 4
+reads, so its single port is busy 8 / 12.8 = 62.5% of the time. The two
+readers have 25.6 slots in the same time for 20 blocks.
+
+Writes must not win by default. With the four SerDes in phase, all five banks
+write in the same 4 of every 12.8 cycles. If writes won, the readers could use
+only the other 8.8 cycles, moving at most 2 x 8.8 = 17.6 of the 20 blocks, or
+1.375 G blocks/s against 1.5625, and the rings would overflow. Reads therefore
+win, and a write waits in the ingress staging. The readers never use more
+than 2 of the 5 banks in a cycle, so at least 3 banks are free for writes in
+every cycle.
+
+The 8-cycle guard bounds a write's wait. A staged write that has waited 8
+cycles takes its bank, and at most three other guarded writes of the same bank
+can be ahead of it in the round robin, so in steady traffic no write waits
+more than 11 cycles. That is less than the 12.8 cycles between two blocks of
+one lane, so every lane's writes keep pace with its arrivals. The bank that a guarded write
+claims is registered before the readers choose, so a reader never loses a
+request to it.
+
+Throughput
+~~~~~~~~~~
+
+The workload run prints ``FIGURE deskew_gblocks_per_s``, the source blocks
+delivered on all host lanes (MLG markers and inserted idles excluded) per ns
+over a steady window of at least 10 us with all twenty lanes loaded. It must be
+at least 1.555. At marker spacing 512 the source blocks arrive at
+1.5625 x 511 / 512 = 1.5594 G blocks/s, so the target leaves 0.3% for the
+window's edges.
+
+Cells and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is sized by ``FIFO_DEPTH`` after the first synthesis, to come
+nearest 26,000 cells. The top's own logic is about 17,000 cells, so the block
+is about 4 x 26,000 + 17,000 = 121,000 cells and 20 macros.
+
+======================  ======
+Top unit                Cells
+======================  ======
+Ingress                 3,000
+Bank wrappers           2,500
+Deskew control          2,000
+Reorder                 1,500
+Stream units            5,000
+Elastic and host        1,500
+Registers               1,500
+Total                   17,000
+======================  ======
+
+Hold buffers on the SRAM inputs come on top at placement, up to about 440 a
+pair where a pair channel is short of clock skew margin, so the placed count
+is tracked against the synthesized one. SLVT cells stay at or under 25% of
+the cells at every level.
+
+Verification
+------------
+
+The specification comes first, then a Python reference model (model/), then
+the RTL. Lane ordering and the bank pipeline are model-checked in Murphi
+(model/murphi/lane_order.m and model/murphi/bank_pipeline.m, run by
+``make model``), and model/murphi/README.rst records what they check, what
+they leave out and the decisions they forced. The top testbench is
+self-checking and is written from this specification, independently of the
+RTL. Its runs are:
+
+==============  ==============================================================
+Run             Checks
+==============  ==============================================================
+``workload``    all lanes at +100 ppm, 600 ns of skew, spacing 512, throughput
+``inphase``     SerDes in phase with zero skew, throughput
+``mode40g``     both octets in 40G, markers, BIP, idle count, a mode change
+``resets``      each reset alone in mid-traffic and an access right after
+``gated``       disabled lanes and host lanes through resets and re-enable
+``bip``         BIP error counts and their clear
+``relock``      loss and return of block lock on one lane
+``skew``        one lane beyond the deskew depth
+``stall``       credit stalls, write-through order, overflow
+``latency``     the bound at the pins in 10G and 40G
+``regs``        every register, strobes, errors and same-cycle collisions
+``vectors``     a case from the reference model in tests/cases/
+==============  ==============================================================
+
+The lane FIFO has its own unit test (tests/run_fifo_test.sh) at depths 6 and
+12. The project's own scripts cover what ``signoff`` does not measure: the
+floorplan and scan targets, scan shift through every chain, a four-state reset
+simulation, flat timing across the hierarchy, insertion delay and skew, the
+SLVT share and the Gray-bus report. doc/design_review.rst maps each fault found
+in review to these tests.
+
+Measured sizes
+--------------
+
+The first synthesis and placement figures (cells synthesized and placed,
+utilization, partition and die size, SLVT share, insertion delay) are entered
+here from the run records in runs/. Until then every size above is an
+estimate.
+
+References
+----------
+
+- IEEE Std 802.3, Clause 49.2.4 (64B/66B transmission code), Clause 49.2.6
+  (scrambler), Clause 49.2.13 (block lock).
+- IEEE Std 802.3, Clause 82.2.7 (alignment marker insertion) with Tables 82-2
+  and 82-3, and Clause 82.2.8 (BIP calculations) with Table 82-4.
+- OIF Multi-Link Gearbox Implementation Agreement.

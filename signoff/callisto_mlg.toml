@@ -1,0 +1,32 @@
+include = "signoff/callisto_mlg.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/callisto_mlg/results/asap7/callisto_mlg/base/1_synth.v"
+odb = "build/callisto_mlg/results/asap7/callisto_mlg/base/6_final.odb"
+gds = "build/callisto_mlg/results/asap7/callisto_mlg/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/callisto_mlg.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/callisto_mlg.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "lane_rx"
+lef = "build/lane_rx/results/asap7/lane_rx/base/lane_rx.lef"
+gds = "build/lane_rx/results/asap7/lane_rx/base/6_final.gds"
+lib = { slow = "build/lane_rx/views/lane_rx_slow.lib", fast = "build/lane_rx/views/lane_rx_fast.lib", typical = "build/lane_rx/views/lane_rx_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis; the RTL declares the ports with outputs tied low"

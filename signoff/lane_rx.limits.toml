@@ -1,0 +1,37 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[timing]
+max_delay_ns = 0.7
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["rx_clk"]
+modes = ["func"]
+period_ns = 3.1027
+uncertainty_ns = [0.010, 0.090]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["rx_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.090]
