@@ -1,0 +1,121 @@
+// Deskew bank holding the rings of four flat lanes, with write arbitration and marker decode.
+module deskew_bank (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic [3:0]   head_valid,
+  input  logic [263:0] head_block,      // lane i at [66*i +: 66]
+  input  logic [3:0]   head_marker,
+  input  logic [3:0]   head_aged,
+  input  logic [23:0]  write_pointer,   // lane i at [6*i +: 6]
+  input  logic [23:0]  read_pointer,
+  input  logic         read_request,
+  input  logic [1:0]   read_lane,
+  output logic [3:0]   grant,
+  output logic         blocked,         // readers must leave this bank alone in the next cycle
+  output logic [67:0]  read_data,
+  output logic         map_update,
+  output logic [1:0]   map_lane,
+  output logic [5:0]   map_logical      // {valid, logical lane}
+);
+
+  // WRITE ARBITRATION
+  // Aged heads go first so that a write never waits much beyond the guard.
+  logic [3:0] aged_heads;
+  logic [3:0] candidates;
+  logic [3:0] rotate_mask_q;            // lanes after the last granted one
+  logic [3:0] upper_candidates;
+  logic [3:0] pick_source;
+  logic [3:0] pick;
+  logic [1:0] write_lane;
+  logic       write_enable;
+
+  assign aged_heads = head_valid & head_aged;
+  assign candidates = (aged_heads != '0) ? aged_heads : head_valid;
+  assign upper_candidates = candidates & rotate_mask_q;
+  assign pick_source = (upper_candidates != '0) ? upper_candidates : candidates;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      pick[lane] = pick_source[lane] & ~seen;
+      seen = seen | pick_source[lane];
+    end
+  end
+
+  assign write_lane = {pick[3] | pick[2], pick[3] | pick[1]};
+  assign write_enable = ~read_request & (head_valid != '0);
+  assign grant = write_enable ? pick : 4'b0000;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rotate_mask_q <= '0;
+    end else if (write_enable) begin
+      rotate_mask_q <= {pick[2] | pick[1] | pick[0], pick[1] | pick[0], pick[0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      blocked <= 1'b0;
+    end else begin
+      blocked <= aged_heads != '0;
+    end
+  end
+
+  // MEMORY REQUEST
+  logic [65:0] write_block;
+  logic        write_marker;
+  logic [7:0]  address;
+
+  always_comb begin
+    write_block = '0;
+    write_marker = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      write_block = write_block | ({66{pick[lane]}} & head_block[66*lane +: 66]);
+      write_marker = write_marker | (pick[lane] & head_marker[lane]);
+    end
+  end
+
+  always_comb begin
+    if (read_request) begin
+      address = {read_lane, read_pointer[6*read_lane +: 6]};
+    end else begin
+      address = {write_lane, write_pointer[6*write_lane +: 6]};
+    end
+  end
+
+  sram_256x68 u_ring (
+    .clk   (core_clk),
+    .ce    (read_request | write_enable),
+    .we    (~read_request),
+    .addr  (address),
+    .wdata ({1'b0, write_marker, write_block}),
+    .rdata (read_data)
+  );
+
+  // MARKER DECODE
+  logic        capture_q;
+  logic [1:0]  capture_lane_q;
+  logic [57:0] capture_block_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      capture_q <= 1'b0;
+    end else begin
+      capture_q <= write_enable & write_marker;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_enable & write_marker) begin
+      capture_lane_q <= write_lane;
+      capture_block_q <= write_block[57:0];
+    end
+  end
+
+  assign map_update = capture_q;
+  assign map_lane = capture_lane_q;
+  assign map_logical = mlg_pkg::marker_lane({8'd0, capture_block_q});
+
+endmodule
