@@ -1,0 +1,51 @@
+// Host lane output register and credit counter.
+module host_lane (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        host_ready,     // credits are ignored while low
+  input  logic        host_credit,
+  input  logic        send_valid,
+  input  logic [65:0] send_block,
+  output logic [7:0]  credit_count,
+  output logic        host_valid,
+  output logic [65:0] host_data
+);
+
+  // The credit port is registered first because it arrives late in the cycle.
+  logic credit_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= host_credit && host_ready;
+    end
+  end
+
+  // CREDIT COUNT
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      credit_count <= '0;
+    end else if (credit_q && !send_valid && (credit_count != 8'hFF)) begin
+      credit_count <= credit_count + 8'd1;
+    end else if (!credit_q && send_valid) begin
+      credit_count <= credit_count - 8'd1;
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      host_valid <= 1'b0;
+    end else begin
+      host_valid <= send_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (send_valid) begin
+      host_data <= send_block;
+    end
+  end
+
+endmodule
