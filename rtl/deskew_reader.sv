@@ -25,7 +25,6 @@ module deskew_reader (
 );
 
   localparam int UNITS = mlg_pkg::HOST_LANES;
-  localparam logic [2:0] CREDITS = 3'(mlg_pkg::SU_QUEUE_DEPTH);
 
   // Reader A serves the even units, reader B the odd units and units 0 and 4, which also
   // take the second block of a 40G pair behind reader A.
@@ -69,7 +68,8 @@ module deskew_reader (
   logic [2:0] position_q [UNITS];
   logic [1:0] wide_q;                     // unit 4m runs a 40G stream
   logic [9:0] wide;
-  logic [2:0] credit_q [UNITS];
+  logic [9:0] credit_one;                 // a read may be issued
+  logic [9:0] credit_two;                 // a 40G pair may be issued
   logic [1:0] taken [UNITS];
 
   // CANDIDATES
@@ -81,11 +81,11 @@ module deskew_reader (
   always_comb begin
     pair_ready = '0;
     for (int unit = 0; unit < UNITS; unit++) begin
-      ready[unit] = running[unit] & ((position_q[unit] != '0) | row_ready[unit]) & (credit_q[unit] != '0)
+      ready[unit] = running[unit] & ((position_q[unit] != '0) | row_ready[unit]) & credit_one[unit]
                     & ((queue_bank_q[unit][0] & bank_blocked) == '0);
     end
     for (int octet = 0; octet < 2; octet++) begin
-      pair_ready[4*octet] = wide_q[octet] & (position_q[4*octet] != 3'd7) & (credit_q[4*octet] > 3'd1)
+      pair_ready[4*octet] = wide_q[octet] & (position_q[4*octet] != 3'd7) & credit_two[4*octet]
                             & queue_differs_q[octet][0] & ((queue_bank_q[4*octet][1] & bank_blocked) == '0);
     end
   end
@@ -276,13 +276,29 @@ module deskew_reader (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int unit = 0; unit < UNITS; unit++) begin
+  // CREDITS
+  // Units 0 and 4 keep no more than two reads outstanding while they carry a 10G stream,
+  // the same as the other units, which bounds the bursts that reach an elastic write queue.
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_credit
+    localparam int DEPTH = mlg_pkg::su_queue_depth(unit);
+    localparam int BITS = $clog2(DEPTH + 1);
+
+    logic [BITS-1:0] credit_q;
+
+    always_ff @(posedge core_clk) begin
       if (!core_rst_n || !unit_live[unit]) begin
-        credit_q[unit] <= CREDITS;
+        credit_q <= BITS'(DEPTH);
       end else begin
-        credit_q[unit] <= credit_q[unit] - 3'(taken[unit]) + 3'(su_pop[2*unit +: 2]);
+        credit_q <= credit_q - BITS'(taken[unit]) + BITS'(su_pop[2*unit +: 2]);
       end
+    end
+
+    if (DEPTH > 2) begin : g_wide
+      assign credit_one[unit] = wide[unit] ? (credit_q != '0) : (credit_q > BITS'(DEPTH - 2));
+      assign credit_two[unit] = credit_q > BITS'(1);
+    end else begin : g_narrow
+      assign credit_one[unit] = credit_q != '0;
+      assign credit_two[unit] = 1'b0;
     end
   end
 

@@ -12,13 +12,19 @@ module elastic_pair (
   output logic [1:0]   overflow
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  // Three entries cover two 10G lanes that both queue while each of their units sends a block, an
+  // inserted idle and a further block in consecutive cycles. A 40G octet leaves at most one write
+  // waiting in a lane queue.
+  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam logic [QUEUE_BITS-1:0] QUEUE_LAST = QUEUE_BITS'(QUEUE_DEPTH - 1);
   localparam logic [7:0] LANE_CAPACITY = 8'(mlg_pkg::ELASTIC_DEPTH);
 
   // LANE STATE
   logic [1:0][QUEUE_DEPTH-1:0][65:0] queue_q;
-  logic [1:0][2:0]                   queue_count_q;
-  logic [1:0][1:0]                   queue_head_q;
+  logic [1:0][COUNT_BITS-1:0]        queue_count_q;
+  logic [1:0][QUEUE_BITS-1:0]        queue_head_q;
   logic [1:0][6:0]                   write_pointer_q;
   logic [1:0][6:0]                   read_pointer_q;
   logic [1:0][7:0]                   stored_q;      // in memory, read not yet issued
@@ -62,10 +68,10 @@ module elastic_pair (
       unspent[lane] = credit_count[8*lane +: 8] > 8'({in_flight1[lane], in_flight0[lane]});
       empty[lane] = (held_q[lane] == 8'd0) && (pipeline_q[lane] == 3'd0);
       through[lane] = lane_rst_n[lane] && in_valid[lane] && empty[lane] && (credit_count[8*lane +: 8] != 8'd0);
-      room[lane] = (queue_count_q[lane] != 3'(QUEUE_DEPTH)) && (held_q[lane] != LANE_CAPACITY);
+      room[lane] = (queue_count_q[lane] != COUNT_BITS'(QUEUE_DEPTH)) && (held_q[lane] != LANE_CAPACITY);
       enqueue[lane] = lane_rst_n[lane] && in_valid[lane] && !through[lane] && room[lane];
       overflow[lane] = lane_rst_n[lane] && in_valid[lane] && !through[lane] && !room[lane];
-      write_request[lane] = lane_rst_n[lane] && (queue_count_q[lane] != 3'd0);
+      write_request[lane] = lane_rst_n[lane] && (queue_count_q[lane] != '0);
       read_request[lane] = lane_rst_n[lane] && (stored_q[lane] != 8'd0) && unspent[lane];
     end
   end
@@ -106,9 +112,9 @@ module elastic_pair (
   // LANE REGISTERS
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [QUEUE_DEPTH-1:0][65:0] entry_q;
-    logic [2:0]                   count_q;
-    logic [1:0]                   head_q;
-    logic [1:0]                   tail_q;
+    logic [COUNT_BITS-1:0]        count_q;
+    logic [QUEUE_BITS-1:0]        head_q;
+    logic [QUEUE_BITS-1:0]        tail_q;
     logic [6:0]                   write_q;
     logic [6:0]                   read_q;
     logic [7:0]                   stored_count_q;
@@ -132,12 +138,12 @@ module elastic_pair (
         held_count_q <= '0;
         reads_q <= '0;
       end else begin
-        count_q <= count_q + 3'(enqueue[lane]) - 3'(write_grant[lane]);
+        count_q <= count_q + COUNT_BITS'(enqueue[lane]) - COUNT_BITS'(write_grant[lane]);
         if (enqueue[lane]) begin
-          tail_q <= tail_q + 2'd1;
+          tail_q <= (tail_q == QUEUE_LAST) ? '0 : tail_q + 1'b1;
         end
         if (write_grant[lane]) begin
-          head_q <= head_q + 2'd1;
+          head_q <= (head_q == QUEUE_LAST) ? '0 : head_q + 1'b1;
           write_q <= write_q + 7'd1;
         end
         if (read_grant[lane]) begin

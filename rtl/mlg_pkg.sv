@@ -16,9 +16,14 @@ package mlg_pkg;
   localparam int RING_DEPTH = 64;
   localparam int SKEW_LIMIT = 62;
   localparam int ELASTIC_DEPTH = 128;
-  localparam int SU_QUEUE_DEPTH = 6;
   localparam int HOST_READY_DELAY = 16;
   localparam int AM40_SPACING = 16384;
+
+  // Stream unit input queue depth, which is also the read credit count of the unit.
+  // Units 0 and 4 take a 40G row of eight blocks without waiting for a credit.
+  function automatic int su_queue_depth(input int unit);
+    return ((unit == 0) || (unit == 4)) ? 8 : 2;
+  endfunction
 
   // MLG MARKERS, IEEE Std 802.3 Table 82-2 (PCS lanes 0 to 19)
   localparam logic [7:0] MLG_M0 [LANES] = '{

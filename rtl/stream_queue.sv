@@ -1,7 +1,7 @@
 // Input queue of a stream unit that shows arriving entries at its head in the same cycle.
 module stream_queue #(
   parameter int SLOTS = 2,
-  parameter int DEPTH = mlg_pkg::SU_QUEUE_DEPTH,
+  parameter int DEPTH = 2,
   parameter int WIDTH = 67
 ) (
   input  logic                        clk,

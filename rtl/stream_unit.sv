@@ -18,6 +18,7 @@ module stream_unit #(
   localparam bit WIDE = (UNIT == 0) || (UNIT == 4);
   localparam int SLOTS = WIDE ? 2 : 1;
   localparam int LANES = WIDE ? 4 : 1;
+  localparam int HELD_BITS = $clog2(SLOTS + 1);
   localparam int DEBT_BITS = 12;
   localparam logic [16:0] ROW_DATA_BLOCKS = 17'(4 * (mlg_pkg::AM40_SPACING - 1));
   localparam logic [63:0] IDLE_PAYLOAD = 64'(mlg_pkg::TYPE_IDLE);
@@ -40,7 +41,8 @@ module stream_unit #(
   end
 
   stream_queue #(
-    .SLOTS (SLOTS)
+    .SLOTS (SLOTS),
+    .DEPTH (mlg_pkg::su_queue_depth(UNIT))
   ) u_queue (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -53,10 +55,24 @@ module stream_unit #(
   );
 
   // STAGE A STATE
-  logic [1:0]        a_count_q;     // descrambled blocks held, slot 0 first
-  logic [1:0][65:0]  a_block_q;
-  logic [1:0]        a_idle_q;
-  logic [57:0]       descramble_state_q;
+  logic [HELD_BITS-1:0]   a_count_q;     // descrambled blocks held, slot 0 first
+  logic [SLOTS-1:0][65:0] a_block_q;
+  logic [SLOTS-1:0]       a_idle_q;
+  logic [57:0]            descramble_state_q;
+  logic [1:0]             a_count;
+  logic [1:0][65:0]       a_block;
+  logic [1:0]             a_idle;
+
+  // Narrow units hold one block and read their second slot as empty.
+  always_comb begin
+    a_count = 2'(a_count_q);
+    a_block = '0;
+    a_idle = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      a_block[slot] = a_block_q[slot];
+      a_idle[slot] = a_idle_q[slot];
+    end
+  end
 
   // STAGE B STATE
   logic signed [DEBT_BITS-1:0] debt_q;
@@ -86,11 +102,11 @@ module stream_unit #(
   assign debt_positive = (debt_q > 0);
   assign send_markers = wide && (marker_pairs_q != 2'd0);
   assign send_insert = !send_markers && insert_q;
-  assign take0 = !send_markers && !insert_q && (a_count_q != 2'd0);
-  assign trigger0 = take0 && a_idle_q[0] && debt_positive;
+  assign take0 = !send_markers && !insert_q && (a_count != 2'd0);
+  assign trigger0 = take0 && a_idle[0] && debt_positive;
   assign last0 = wide && (row_left_q == 17'd1);
-  assign take1 = WIDE && take0 && wide && (a_count_q == 2'd2) && !trigger0 && !last0;
-  assign trigger1 = take1 && a_idle_q[1] && debt_positive;
+  assign take1 = WIDE && take0 && wide && (a_count == 2'd2) && !trigger0 && !last0;
+  assign trigger1 = take1 && a_idle[1] && debt_positive;
   assign consume = 2'(take0) + 2'(take1);
   assign data_sent = 2'(send_insert) + 2'(take0) + 2'(take1);
   assign row_done = wide && (((data_sent == 2'd1) && (row_left_q == 17'd1)) || ((data_sent == 2'd2) && (row_left_q == 17'd2)));
@@ -114,7 +130,7 @@ module stream_unit #(
   logic [1:0][65:0] a_block_next;
   logic [1:0]       a_idle_next;
 
-  assign remaining = a_count_q - consume;
+  assign remaining = a_count - consume;
   assign free_slots = 2'(SLOTS) - remaining;
 
   // A unit held in reset still drains its queue, so that the read path gets every credit back.
@@ -156,16 +172,16 @@ module stream_unit #(
   assign new_count = 2'(pop_data[0]) + 2'(pop_data[1]);
 
   always_comb begin
-    a_block_next = a_block_q;
-    a_idle_next = a_idle_q;
+    a_block_next = a_block;
+    a_idle_next = a_idle;
     if (remaining == 2'd0) begin
       a_block_next[0] = new_block0;
       a_idle_next[0] = new_idle0;
       a_block_next[1] = plain1;
       a_idle_next[1] = new_idle1;
     end else if ((remaining == 2'd1) && (consume != 2'd0)) begin
-      a_block_next[0] = a_block_q[1];
-      a_idle_next[0] = a_idle_q[1];
+      a_block_next[0] = a_block[1];
+      a_idle_next[0] = a_idle[1];
       a_block_next[1] = new_block0;
       a_idle_next[1] = new_idle0;
     end else if (remaining == 2'd1) begin
@@ -179,7 +195,7 @@ module stream_unit #(
       a_count_q <= '0;
       descramble_state_q <= '0;
     end else begin
-      a_count_q <= remaining + new_count;
+      a_count_q <= HELD_BITS'(remaining + new_count);
       if (pop_data[1]) begin
         descramble_state_q <= descrambled1[121:64];
       end else begin
@@ -189,8 +205,8 @@ module stream_unit #(
   end
 
   always_ff @(posedge clk) begin
-    a_block_q <= a_block_next;
-    a_idle_q <= a_idle_next;
+    a_block_q <= a_block_next[SLOTS-1:0];
+    a_idle_q <= a_idle_next[SLOTS-1:0];
   end
 
   // SCRAMBLE
@@ -198,9 +214,9 @@ module stream_unit #(
   logic [121:0] scrambled0;
   logic [121:0] scrambled1;
 
-  assign scramble_source0 = send_insert ? IDLE_PAYLOAD : a_block_q[0][65:2];
+  assign scramble_source0 = send_insert ? IDLE_PAYLOAD : a_block[0][65:2];
   assign scrambled0 = mlg_pkg::scramble(scramble_state_q, scramble_source0);
-  assign scrambled1 = mlg_pkg::scramble(scrambled0[121:64], a_block_q[1][65:2]);
+  assign scrambled1 = mlg_pkg::scramble(scrambled0[121:64], a_block[1][65:2]);
 
   // MARKER ROW
   // A row follows a data block on lane 3, and lanes 2 and 3 send their markers a cycle after lanes 0 and 1.
@@ -237,8 +253,8 @@ module stream_unit #(
       block0 = marker_of_lane[lane0];
       block1 = marker_of_lane[lane1];
     end else begin
-      block0 = {scrambled0[63:0], send_insert ? mlg_pkg::SYNC_CONTROL : a_block_q[0][1:0]};
-      block1 = {scrambled1[63:0], a_block_q[1][1:0]};
+      block0 = {scrambled0[63:0], send_insert ? mlg_pkg::SYNC_CONTROL : a_block[0][1:0]};
+      block1 = {scrambled1[63:0], a_block[1][1:0]};
     end
   end
 
