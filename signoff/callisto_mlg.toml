@@ -7,6 +7,12 @@ synth = "build/callisto_mlg/results/asap7/callisto_mlg/base/1_synth.v"
 odb = "build/callisto_mlg/results/asap7/callisto_mlg/base/6_final.odb"
 gds = "build/callisto_mlg/results/asap7/callisto_mlg/base/6_final.gds"
 
+# Every port is driven by a BUFx4 and loads 10 fF, as the constraints state.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/callisto_mlg.func.sdc"]

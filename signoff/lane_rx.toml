@@ -6,6 +6,12 @@ synth = "build/lane_rx/results/asap7/lane_rx/base/1_synth.v"
 odb = "build/lane_rx/results/asap7/lane_rx/base/6_final.odb"
 gds = "build/lane_rx/results/asap7/lane_rx/base/6_final.gds"
 
+# Every port is driven by a BUFx4 and loads 10 fF, as the constraints state.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_rx.func.sdc"]

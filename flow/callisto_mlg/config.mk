@@ -1,0 +1,55 @@
+BLOCK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = callisto_mlg
+export DESIGN_NICKNAME = callisto_mlg
+
+include $(BLOCK_DIR)/../settings.mk
+
+# SOURCES
+# lane_rx is a hardened block here: its Liberty view stands in for its RTL,
+# and its views come from the partition's placed database.
+LANE_RX_VIEWS = $(PROJECT_DIR)/build/lane_rx
+# The file list is found once per make, not at every reference.
+ifeq ($(origin VERILOG_FILES), undefined)
+  VERILOG_FILES := $(shell cd $(PROJECT_DIR) && python3 scripts/rtl_files.py callisto_mlg --stop lane_rx)
+endif
+ifeq ($(strip $(VERILOG_FILES)),)
+  $(error no RTL files for $(DESIGN_NAME))
+endif
+export VERILOG_FILES
+export BLOCK_SDC = $(PROJECT_DIR)/constraints/callisto_mlg.func.sdc
+export SDC_FILE = $(BLOCK_SDC)
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
+
+# MACROS
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+                         $(LANE_RX_VIEWS)/results/asap7/lane_rx/base/lane_rx.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_RX_VIEWS)/views/lane_rx_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_RX_VIEWS)/views/lane_rx_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_RX_VIEWS)/views/lane_rx_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_RX_VIEWS)/views/lane_rx_typical.lib
+
+# FLOORPLAN
+# Width: four 79.2 um partitions, three channels of 10 um and a 12 um margin
+# at each end (372 um). Height: half the width, which leaves from south to
+# north a 6.5 um strip for the SerDes port buffers, the partitions (84.6 um),
+# a 12 um band for ingress and the core_clk trunk, the 42 um macro row and
+# about 38 um for stream units and host registers.
+export DIE_AREA = 0 0 372 186
+export CORE_AREA = 1.08 1.08 370.92 184.92
+
+export IO_CONSTRAINTS = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# Repair buffers can land in the blocked channels between partitions, and
+# the nearest free rows are the band above them, about 40 um away.
+export PLACE_DENSITY = 0.62
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}

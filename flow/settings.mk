@@ -1,0 +1,44 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+
+# SYNTHESIS
+# Mapped at the slow corner with the stock adder map off and ABC's own pass
+# skipped in synth, so that the delay-driven ABC script sees the whole cone.
+# LVT comes first, so flops and clock buffers are LVT; SLVT is there for
+# the few cells that need it.
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# SCAN
+# Yosys maps to DFFHQN only (DFFHQx4 is excluded), and each is then swapped
+# for the SDFH of the same drive before the floorplan is sized.
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+# TIMING CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Port budgets count from the built tree, so the SDC is read again after CTS
+# and timing is repaired there, not inside the tree step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
