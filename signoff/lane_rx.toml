@@ -12,6 +12,36 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Port budgets of the partition, split from the top's: the SerDes word keeps
+# the top's window plus its port buffer, and the core-side ports leave from and
+# arrive at registers with 0.6 ns outside the partition.
+[[timing.port]]
+name = ["rx_data*"]
+input_ns = [0.20, 1.50]
+
+[[timing.port]]
+name = ["lane_credit*"]
+input_ns = [0.60, 0.60]
+
+[[timing.port]]
+name = ["lane_valid*", "lane_block*", "lane_marker*", "sts_*"]
+output_ns = [0.60, 0.60]
+
+[[timing.port]]
+name = ["cfg_*"]
+input_ns = [0.30, 0.30]
+
+[[timing.port]]
+name = ["core_rst_n", "rx_rst_n"]
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_rx.func.sdc"]

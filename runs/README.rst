@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties,
+from placement estimates unless the stage says otherwise. Hold is the worst
+of both corners. Overflow and DRC count only from global and detailed
+routing on, so they read "-" before that.
+
+===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
+Run  Level         Stage reached       WNS (ns)  TNS (ns)    Hold (ns) Overflow  DRC  Area                         Record
+===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
+r01  lane_rx       detailed placement  +0.220    0           +0.020    -         -    3,630 um2, 24,165 cells      r01_lane_rx_place.rst
+r02  callisto_mlg  detailed placement  -0.163    -448.7      -0.234    -         -    50,432 um2, 107,618 cells    r02_top_place.rst
+===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
+
+Hold before a clock tree is built is only a guide to where hold work will be
+needed. Cells are placed logic cells without taps.
