@@ -85,7 +85,9 @@ module callisto_mlg (
   );
 
   // CORE RESET
-  // A synchronizer of its own, placed by the data path rather than at the clock entry.
+  // Synthesis merges this synchronizer with the clock entry's, so it sits at the clock entry. Every
+  // unit below registers core_reset_n once more near its own flops, so that the long net from here
+  // ends at those registers and never runs through logic.
   logic core_reset_n;
 
   reset_sync u_core_reset_sync (

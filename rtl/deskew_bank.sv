@@ -18,6 +18,15 @@ module deskew_bank (
   output logic [5:0]   map_logical      // {valid, logical lane}
 );
 
+  // LOCAL RESET
+  // Keep stops synthesis from merging the five identical copies.
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // WRITE ARBITRATION
   // Aged heads go first so that a write never waits much beyond the guard.
   logic [3:0] aged_heads;
@@ -48,7 +57,7 @@ module deskew_bank (
   assign grant = write_enable ? pick : 4'b0000;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       rotate_mask_q <= '0;
     end else if (write_enable) begin
       rotate_mask_q <= {pick[2] | pick[1] | pick[0], pick[1] | pick[0], pick[0], 1'b0};
@@ -56,7 +65,7 @@ module deskew_bank (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       blocked <= 1'b0;
     end else begin
       blocked <= aged_heads != '0;
@@ -100,7 +109,7 @@ module deskew_bank (
   logic [57:0] capture_block_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       capture_q <= 1'b0;
     end else begin
       capture_q <= write_enable & write_marker;

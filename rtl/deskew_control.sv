@@ -31,6 +31,14 @@ module deskew_control (
   localparam logic [5:0] COUNT_LIMIT = 6'(mlg_pkg::SKEW_LIMIT);
   localparam logic [5:0] START_AGE_LIMIT = 6'(mlg_pkg::SKEW_LIMIT - 3);
 
+  // LOCAL RESET
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // MODE AND ENABLE
   logic [1:0]  mode_change;
   logic [9:0]  active;
@@ -73,7 +81,7 @@ module deskew_control (
 
   always_ff @(posedge core_clk) begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      if (!core_rst_n || drop_config[unit]) begin
+      if (!reset_n_q || drop_config[unit]) begin
         settle_q[unit] <= '0;
       end else if (settle_q[unit] != 4'(SU_SETTLE)) begin
         settle_q[unit] <= settle_q[unit] + 4'd1;
@@ -92,7 +100,7 @@ module deskew_control (
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         map_q[lane] <= '0;
       end else if (map_update[lane / 4] && (map_lane[2*(lane/4) +: 2] == 2'(lane % 4))
                    && map_logical[6*(lane/4) + 5]) begin
@@ -209,7 +217,7 @@ module deskew_control (
 
   always_ff @(posedge core_clk) begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      if (!core_rst_n || stop[unit]) begin
+      if (!reset_n_q || stop[unit]) begin
         running[unit] <= 1'b0;
         member_q[unit] <= '0;
       end else if (start[unit]) begin
@@ -220,7 +228,7 @@ module deskew_control (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       align_loss <= '0;
     end else begin
       align_loss <= stop & loss & ~drop_config;
@@ -230,7 +238,7 @@ module deskew_control (
   // POINTERS AND COUNTS
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         write_pointer_q[lane] <= '0;
       end else if (write_grant[lane]) begin
         write_pointer_q[lane] <= write_pointer_q[lane] + 6'd1;
@@ -240,7 +248,7 @@ module deskew_control (
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         read_pointer_q[lane] <= '0;
       end else if (start_lanes[lane]) begin
         read_pointer_q[lane] <= marker_address_q[lane];
@@ -252,7 +260,7 @@ module deskew_control (
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         unread_q[lane] <= '0;
       end else if (start_lanes[lane]) begin
         unread_q[lane] <= marker_age_q[lane] + 6'd1 + 6'(write_grant[lane]);
@@ -295,7 +303,7 @@ module deskew_control (
   // marker_ok_q is one cycle old, so the age limit keeps that first count below SKEW_LIMIT.
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         marker_valid_q[lane] <= 1'b0;
         marker_age_q[lane] <= 6'd63;
         marker_ok_q[lane] <= 1'b0;
@@ -319,7 +327,7 @@ module deskew_control (
   // A stream begins a row only when every one of its lanes holds that row.
   always_ff @(posedge core_clk) begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         row_ready[unit] <= 1'b0;
       end else begin
         row_ready[unit] <= running[unit] & ((member_q[unit] & ~available) == '0);

@@ -26,6 +26,14 @@ module deskew_reader (
 
   localparam int UNITS = mlg_pkg::HOST_LANES;
 
+  // LOCAL RESET
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // Reader A serves the even units, reader B the odd units and units 0 and 4, which also
   // take the second block of a 40G pair behind reader A.
   localparam int B_UNIT [7] = '{1, 3, 5, 7, 9, 0, 4};
@@ -178,7 +186,7 @@ module deskew_reader (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       a_mask_q <= '0;
       b_mask_q <= '0;
     end else begin
@@ -232,7 +240,7 @@ module deskew_reader (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       issue_a_valid <= 1'b0;
       issue_b_valid <= 1'b0;
     end else begin
@@ -256,7 +264,7 @@ module deskew_reader (
   // UNIT STATE
   always_ff @(posedge core_clk) begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         row_start[unit] <= 1'b0;
       end else begin
         row_start[unit] <= (taken[unit] != '0) & (position_q[unit] == '0);
@@ -266,7 +274,7 @@ module deskew_reader (
 
   always_ff @(posedge core_clk) begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      if (!core_rst_n || start[unit]) begin
+      if (!reset_n_q || start[unit]) begin
         position_q[unit] <= '0;
       end else if (wide[unit]) begin
         position_q[unit] <= position_q[unit] + 3'(taken[unit]);
@@ -286,7 +294,7 @@ module deskew_reader (
     logic [BITS-1:0] credit_q;
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n || !unit_live[unit]) begin
+      if (!reset_n_q || !unit_live[unit]) begin
         credit_q <= BITS'(DEPTH);
       end else begin
         credit_q <= credit_q - BITS'(taken[unit]) + BITS'(su_pop[2*unit +: 2]);
@@ -304,7 +312,7 @@ module deskew_reader (
 
   always_ff @(posedge core_clk) begin
     for (int octet = 0; octet < 2; octet++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         wide_q[octet] <= 1'b0;
       end else if (start[4*octet]) begin
         wide_q[octet] <= octet_40g[octet];

@@ -22,6 +22,14 @@ module deskew_readout (
   localparam int UNITS = mlg_pkg::HOST_LANES;
   localparam int STAGES = 3;
 
+  // LOCAL RESET
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // READ PIPELINE
   // Bank data is on read_data three cycles after the request.
   logic       a_valid_q [STAGES];
@@ -35,7 +43,7 @@ module deskew_readout (
   logic       b_second_q [STAGES];
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       for (int stage = 0; stage < STAGES; stage++) begin
         a_valid_q[stage] <= 1'b0;
         b_valid_q[stage] <= 1'b0;
@@ -121,7 +129,7 @@ module deskew_readout (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       su_valid <= '0;
     end else begin
       su_valid <= deliver;
@@ -162,7 +170,7 @@ module deskew_readout (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       row_flag_q <= '0;
       flag_mismatch <= '0;
     end else begin

@@ -21,6 +21,15 @@ module elastic_pair (
   localparam logic [QUEUE_BITS-1:0] QUEUE_LAST = QUEUE_BITS'(QUEUE_DEPTH - 1);
   localparam logic [7:0] LANE_CAPACITY = 8'(mlg_pkg::ELASTIC_DEPTH);
 
+  // LOCAL RESET
+  // Keep stops synthesis from merging the five identical copies.
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // LANE STATE
   logic [1:0][QUEUE_DEPTH-1:0][65:0] queue_q;
   logic [1:0][COUNT_BITS-1:0]        queue_count_q;
@@ -94,7 +103,7 @@ module elastic_pair (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       turn_q <= 1'b0;
     end else if ((write_grant | read_grant) != 2'b00) begin
       turn_q <= write_grant[0] | read_grant[0];

@@ -11,11 +11,20 @@ module host_lane (
   output logic [65:0] host_data
 );
 
+  // LOCAL RESET
+  // Keep stops synthesis from merging the ten identical copies.
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // The credit port is registered first because it arrives late in the cycle.
   logic credit_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       credit_q <= 1'b0;
     end else begin
       credit_q <= host_credit && host_ready;
@@ -24,7 +33,7 @@ module host_lane (
 
   // CREDIT COUNT
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       credit_count <= '0;
     end else if (credit_q && !send_valid && (credit_count != 8'hFF)) begin
       credit_count <= credit_count + 8'd1;
@@ -34,8 +43,10 @@ module host_lane (
   end
 
   // OUTPUT REGISTER
+  // host_valid drops on the synchronized reset itself, in the same cycle as host_ready, because the
+  // local copy is a cycle late and no block may leave once host_ready is low.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !reset_n_q) begin
       host_valid <= 1'b0;
     end else begin
       host_valid <= send_valid;

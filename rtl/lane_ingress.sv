@@ -13,6 +13,15 @@ module lane_ingress (
   output logic        credit
 );
 
+  // LOCAL RESET
+  // Keep stops synthesis from merging the twenty identical copies.
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   logic        tail_valid;
   logic [65:0] tail_block;
   logic        tail_marker;
@@ -25,7 +34,7 @@ module lane_ingress (
 
   // HEAD ENTRY
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       head_valid <= 1'b0;
     end else begin
       head_valid <= head_keep | tail_valid | in_valid;
@@ -46,7 +55,7 @@ module lane_ingress (
 
   // TAIL ENTRY
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       tail_valid <= 1'b0;
     end else if (head_keep) begin
       tail_valid <= tail_valid | in_valid;
@@ -64,7 +73,7 @@ module lane_ingress (
 
   // WAIT COUNT
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !head_keep) begin
+    if (!reset_n_q || !head_keep) begin
       wait_count <= '0;
     end else if (wait_count != 3'd7) begin
       wait_count <= wait_count + 3'd1;
@@ -75,7 +84,7 @@ module lane_ingress (
 
   // CREDIT RETURN
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       credit <= 1'b0;
     end else begin
       credit <= head_valid & grant;

@@ -17,6 +17,14 @@ module status_core (
   output logic [9:0]    buffer_error_sticky
 );
 
+  // LOCAL RESET
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // CLEAR STROBES
   // The toggles are ctl_clk flops on a synchronous path. While the ctl_clk
   // domain is in reset its toggles return to 0, and the strobes are masked
@@ -46,7 +54,7 @@ module status_core (
     assign clear = bip_clear & (bip_clear_lane == 5'(lane));
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         count <= '0;
       end else if (clear) begin
         count <= 16'(bip_error[lane]);
@@ -61,7 +69,7 @@ module status_core (
   // STICKY BITS
   // A set in the cycle of its clear wins.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       align_loss_sticky <= '0;
       buffer_error_sticky <= '0;
     end else begin

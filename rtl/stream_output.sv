@@ -19,6 +19,16 @@ module stream_output (
   localparam int UNITS = mlg_pkg::HOST_LANES;
   localparam int MODE_HOLD = 8;
 
+  // LOCAL RESET
+  // Stream units, elastic pairs and host lanes register the core reset themselves. Keep stops
+  // synthesis from merging this copy with theirs.
+  logic reset_n_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // MODE CHANGE
   // A CONTROL change holds the octet disabled for a few cycles, so that blocks of the old stream still
   // in the read path drain through units that are in reset.
@@ -28,7 +38,7 @@ module stream_output (
 
   always_ff @(posedge core_clk) begin
     for (int octet = 0; octet < 2; octet++) begin
-      if (!core_rst_n) begin
+      if (!reset_n_q) begin
         octet_40g_q[octet] <= cfg_octet_40g[octet];
         hold_q[octet] <= '0;
       end else if (cfg_octet_40g[octet] != octet_40g_q[octet]) begin
@@ -63,14 +73,22 @@ module stream_output (
   end
 
   // HOST READY
+  // host_ready drops on the synchronized reset itself, so that it is low three cycles after the pin
+  // falls. It rises once the local copy has been released for HOST_READY_DELAY cycles.
   logic [4:0] ready_count_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       ready_count_q <= '0;
-      host_ready <= 1'b0;
     end else if (!host_ready) begin
       ready_count_q <= ready_count_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !reset_n_q) begin
+      host_ready <= 1'b0;
+    end else if (!host_ready) begin
       host_ready <= (ready_count_q == 5'(mlg_pkg::HOST_READY_DELAY - 1));
     end
   end
@@ -78,6 +96,7 @@ module stream_output (
   // STREAM UNITS
   logic [UNITS-1:0]         unit_clk;
   logic [UNITS-1:0]         unit_rst_n;
+  logic [UNITS-1:0]         queue_rst_n;
   logic [UNITS-1:0]         unit_busy;
   logic [UNITS-1:0][3:0]    unit_out_valid;
   logic [UNITS-1:0][263:0]  unit_out_block;
@@ -98,14 +117,15 @@ module stream_output (
       .enable       (unit_enable[unit]),
       .busy         (unit_busy[unit]),
       .gated_clk    (unit_clk[unit]),
-      .domain_rst_n (unit_rst_n[unit])
+      .domain_rst_n (unit_rst_n[unit]),
+      .local_rst_n  (queue_rst_n[unit])
     );
 
     stream_unit #(
       .UNIT (unit)
     ) u_unit (
       .clk        (unit_clk[unit]),
-      .core_rst_n (core_rst_n),
+      .core_rst_n (queue_rst_n[unit]),
       .unit_rst_n (unit_rst_n[unit]),
       .wide_mode  (wide_mode),
       .in_valid   (su_valid[2*unit +: 2]),
@@ -150,7 +170,8 @@ module stream_output (
       .enable       (lane_enable[lane]),
       .busy         (1'b0),
       .gated_clk    (lane_clk[lane]),
-      .domain_rst_n (lane_rst_n[lane])
+      .domain_rst_n (lane_rst_n[lane]),
+      .local_rst_n  ()
     );
 
     host_lane u_host (

@@ -133,24 +133,18 @@ module stream_unit #(
   assign remaining = a_count - consume;
   assign free_slots = 2'(SLOTS) - remaining;
 
-  // A unit held in reset still drains its queue, so that the read path gets every credit back.
+  // A unit held in reset still drains its queue, so that the read path gets every credit back. The
+  // reset holds stage A empty, so every slot reads as free and the queue empties without the reset
+  // itself entering this logic.
   always_comb begin
     pop = '0;
     free_after0 = free_slots;
-    if (!unit_rst_n) begin
-      pop[0] = head_valid[0];
-    end else begin
-      pop[0] = head_valid[0] && (head_data[0][66] || (free_slots != 2'd0));
-    end
+    pop[0] = head_valid[0] && (head_data[0][66] || (free_slots != 2'd0));
     if (pop[0] && !head_data[0][66]) begin
       free_after0 = free_slots - 2'd1;
     end
     if (WIDE) begin
-      if (!unit_rst_n) begin
-        pop[1] = head_valid[SLOTS-1] && pop[0];
-      end else begin
-        pop[1] = pop[0] && head_valid[SLOTS-1] && (head_data[SLOTS-1][66] || (free_after0 != 2'd0));
-      end
+      pop[1] = pop[0] && head_valid[SLOTS-1] && (head_data[SLOTS-1][66] || (free_after0 != 2'd0));
     end
   end
 
