@@ -37,17 +37,24 @@ source /opt/signoff/sdc.tcl
 
 # HOST LANES
 set core_outside [at_mean_arrival core_clk]
-set_output_delay {*}$core_outside 500 [get_ports {host_data* host_valid* host_ready}]
-set_input_delay {*}$core_outside 450 [get_ports host_credit*]
+set_output_delay {*}$core_outside -max 500 [get_ports {host_data* host_valid* host_ready}]
+set_output_delay {*}$core_outside -min 0 [get_ports {host_data* host_valid* host_ready}]
+set_input_delay {*}$core_outside -max 450 [get_ports host_credit*]
+set_input_delay {*}$core_outside -min 0 [get_ports host_credit*]
 
 # CTL PHASE
-set_output_delay {*}$core_outside 500 [get_ports ctl_phase]
+set_output_delay {*}$core_outside -max 500 [get_ports ctl_phase]
+set_output_delay {*}$core_outside -min 0 [get_ports ctl_phase]
 
 # AXI4-LITE
 set ctl_outside [at_mean_arrival ctl_clk]
-set_input_delay {*}$ctl_outside 900 \
+set_input_delay {*}$ctl_outside -max 900 \
   [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
-set_output_delay {*}$ctl_outside 900 \
+set_input_delay {*}$ctl_outside -min 0 \
+  [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
+set_output_delay {*}$ctl_outside -max 900 \
+  [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid}]
+set_output_delay {*}$ctl_outside -min 0 \
   [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid}]
 
 # SERDES INTERFACE

@@ -13,6 +13,46 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Budgets that the project sets: ctl_phase and the scan ports in functional
+# mode, and every port in shift mode, where the clocks run at 10 ns.
+[[timing.port]]
+name = ["ctl_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.50, 0.50]
+output_ns = [0.50, 0.50]
+
+[[timing.port]]
+name = ["rx_data*"]
+modes = ["shift"]
+input_ns = [0.20, 1.40]
+
+[[timing.port]]
+name = ["host_credit*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["host_*", "ctl_phase"]
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.90]
+output_ns = [0.0, 0.90]
+
+[[timing.port]]
+name = ["core_rst_n", "axi_aresetn", "rx_rst_n*", "scan_*"]
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/callisto_mlg.func.sdc"]
