@@ -155,5 +155,5 @@ marked as passed here. Results are entered in runs/.
      - In 40G mode two blocks in one cycle can go to one single-port elastic
        pair (host lanes 4m and 4m+1, or 4m+2 and 4m+3), and one is lost.
      - high
-     - A 4-entry write queue per host lane. Queued writes win over reads.
+     - A 3-entry write queue per host lane. Queued writes win over reads.
      - Bench ``mode40g`` (credits held back on host lanes 0 and 1)

@@ -1,7 +1,7 @@
 Callisto-MLG integration notes
 ==============================
 
-Callisto-MLG is hardened as one block of about 360 x 180 um in ASAP7 and is
+Callisto-MLG is hardened as one block of 372 x 186 um in ASAP7 and is
 placed eight times in the PHY, once per port. These notes cover what the chip
 must provide and what it receives. The ports and their protocols are specified
 in doc/interface.rst, and the sizes and budgets are derived in doc/plan.rst.

@@ -743,7 +743,7 @@ Where requests meet
    * - Two blocks in one cycle for one elastic pair (40G mode, host lanes 4m
        and 4m+1, or 4m+2 and 4m+3)
      - The pair's memory takes one access a cycle. Each host lane has a
-       4-entry write queue, and queued writes win over reads. Both blocks are
+       3-entry write queue, and queued writes win over reads. Both blocks are
        kept in order. A block is dropped, with BUFFER_ERROR, only when its
        lane's queue is full and no room is left.
    * - A new block for a host lane while older blocks are queued, stored or

@@ -70,7 +70,7 @@ The top (``callisto_mlg``) works on core_clk:
    inserts idles by count and scrambles again. Units 0 and 4 also carry a 40G
    stream at two blocks a cycle and regenerate its 40GBASE-R markers.
 6. Elastic buffers. Pair e holds 128 blocks for each of host lanes 2e and
-   2e+1, with a 4-entry write queue per host lane and a write-through path.
+   2e+1, with a 3-entry write queue per host lane and a write-through path.
 7. Host output. A host lane sends only while it holds a credit.
 8. Registers. An AXI4-Lite slave on ctl_clk.
 
@@ -508,10 +508,36 @@ in review to these tests.
 Measured sizes
 --------------
 
-The first synthesis and placement figures (cells synthesized and placed,
-utilization, partition and die size, SLVT share, insertion delay) are entered
-here from the run records in runs/. Until then every size above is an
-estimate.
+The figures below come from the run records in runs/ (r01 and r02).
+
+==========================  ==========================  ==========================
+Figure                      lane_rx (r01)               callisto_mlg (r02)
+==========================  ==========================  ==========================
+Cells at synthesis          25,472                      107,223 own logic
+Cells placed (no taps)      24,165                      107,618
+Die                         79.2 x 84.6 um              372 x 186 um
+Utilization placed          57%                         74% of the free core
+SLVT share placed           11.2%                       10.2%
+core_clk trial tree         134 to 169 ps               569 to 1263 ps
+==========================  ==========================  ==========================
+
+FIFO_DEPTH stays at 8, which gives the partition count nearest 26,000. The
+partition's own core_clk tree takes about 170 ps, against the 120 ps assumed
+in the insertion estimate above.
+
+The top's own logic is about six times the 17,000 cells planned. The plan's
+sub-estimates left out most of the storage that the units need (ingress
+staging of 2 x 67 bits for each of 20 lanes, two 58-bit scrambler states and
+a block pipeline in every stream unit, the elastic write queues and the
+memory wrappers' registers). r02 was synthesized before the stream unit and
+elastic queues were reduced (10G units now have 2-entry input queues with one
+write slot, units 0 and 4 keep 8 entries with two, and each host lane has a
+3-entry write queue), which cut the stream output path from 41,176 to 34,343
+generic cells. The specification's planned top size stays open until the next
+synthesis gives its figure.
+
+The stock clock tree of r02 reaches 1263 ps, which confirms that the planned
+trunk is required.
 
 References
 ----------

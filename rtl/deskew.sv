@@ -59,12 +59,15 @@ module deskew (
   logic         issue_b_second;
   logic [4:0]   read_request;
   logic [9:0]   read_lane;
+  logic [29:0]  read_address;
   logic [19:0]  read_issue;
+  logic [119:0] read_pointer;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       read_request[bank] = (issue_a_valid & issue_a_bank[bank]) | (issue_b_valid & issue_b_bank[bank]);
       read_lane[2*bank +: 2] = issue_a_bank[bank] ? issue_a_lane[1:0] : issue_b_lane[1:0];
+      read_address[6*bank +: 6] = read_pointer[6*(4*bank + int'(read_lane[2*bank +: 2])) +: 6];
     end
     for (int lane = 0; lane < LANES; lane++) begin
       read_issue[lane] = (issue_a_valid & (issue_a_lane == 5'(lane)))
@@ -73,8 +76,9 @@ module deskew (
   end
 
   // BANKS
-  logic [119:0] write_pointer;
-  logic [119:0] read_pointer;
+  logic [19:0]  write_done;
+  logic [4:0]   write_done_marker;
+  logic [19:0]  write_marker;
   logic [4:0]   bank_blocked;
   logic [339:0] read_data;
   logic [4:0]   map_update;
@@ -83,23 +87,30 @@ module deskew (
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     deskew_bank u_bank (
-      .core_clk      (core_clk),
-      .core_rst_n    (core_rst_n),
-      .head_valid    (head_valid[4*bank +: 4]),
-      .head_block    (head_block[264*bank +: 264]),
-      .head_marker   (head_marker[4*bank +: 4]),
-      .head_aged     (head_aged[4*bank +: 4]),
-      .write_pointer (write_pointer[24*bank +: 24]),
-      .read_pointer  (read_pointer[24*bank +: 24]),
-      .read_request  (read_request[bank]),
-      .read_lane     (read_lane[2*bank +: 2]),
-      .grant         (write_grant[4*bank +: 4]),
-      .blocked       (bank_blocked[bank]),
-      .read_data     (read_data[68*bank +: 68]),
-      .map_update    (map_update[bank]),
-      .map_lane      (map_lane[2*bank +: 2]),
-      .map_logical   (map_logical[6*bank +: 6])
+      .core_clk          (core_clk),
+      .core_rst_n        (core_rst_n),
+      .head_valid        (head_valid[4*bank +: 4]),
+      .head_block        (head_block[264*bank +: 264]),
+      .head_marker       (head_marker[4*bank +: 4]),
+      .head_aged         (head_aged[4*bank +: 4]),
+      .read_request      (read_request[bank]),
+      .read_lane         (read_lane[2*bank +: 2]),
+      .read_address      (read_address[6*bank +: 6]),
+      .grant             (write_grant[4*bank +: 4]),
+      .write_done        (write_done[4*bank +: 4]),
+      .write_done_marker (write_done_marker[bank]),
+      .blocked           (bank_blocked[bank]),
+      .read_data         (read_data[68*bank +: 68]),
+      .map_update        (map_update[bank]),
+      .map_lane          (map_lane[2*bank +: 2]),
+      .map_logical       (map_logical[6*bank +: 6])
     );
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_marker[lane] = write_done[lane] & write_done_marker[lane / 4];
+    end
   end
 
   // CONTROL
@@ -118,15 +129,14 @@ module deskew (
     .sts_marker_lock (sts_marker_lock),
     .cfg_octet_40g   (cfg_octet_40g),
     .cfg_host_enable (cfg_host_enable),
-    .write_grant     (write_grant),
-    .write_marker    (head_marker),
+    .write_done      (write_done),
+    .write_marker    (write_marker),
     .map_update      (map_update),
     .map_lane        (map_lane),
     .map_logical     (map_logical),
     .read_issue      (read_issue),
     .row_start       (row_start),
     .flag_mismatch   (flag_mismatch),
-    .write_pointer   (write_pointer),
     .read_pointer    (read_pointer),
     .running         (running),
     .start           (start),

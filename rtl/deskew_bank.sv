@@ -6,11 +6,12 @@ module deskew_bank (
   input  logic [263:0] head_block,      // lane i at [66*i +: 66]
   input  logic [3:0]   head_marker,
   input  logic [3:0]   head_aged,
-  input  logic [23:0]  write_pointer,   // lane i at [6*i +: 6]
-  input  logic [23:0]  read_pointer,
-  input  logic         read_request,
+  input  logic         read_request,    // from the issue registers, staged here
   input  logic [1:0]   read_lane,
+  input  logic [5:0]   read_address,
   output logic [3:0]   grant,
+  output logic [3:0]   write_done,      // grant of the previous cycle
+  output logic         write_done_marker,
   output logic         blocked,         // readers must leave this bank alone in the next cycle
   output logic [67:0]  read_data,
   output logic         map_update,
@@ -25,6 +26,24 @@ module deskew_bank (
   (* keep *)
   always_ff @(posedge core_clk) begin
     reset_n_q <= core_rst_n;
+  end
+
+  // READ STAGE
+  // The issue is registered once more beside the bank, so the write grant below is decided
+  // from local flops only.
+  logic       read_request_q;
+  logic [7:0] read_address_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n_q) begin
+      read_request_q <= 1'b0;
+    end else begin
+      read_request_q <= read_request;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_address_q <= {read_lane, read_address};
   end
 
   // WRITE ARBITRATION
@@ -53,7 +72,7 @@ module deskew_bank (
   end
 
   assign write_lane = {pick[3] | pick[2], pick[3] | pick[1]};
-  assign write_enable = ~read_request & (head_valid != '0);
+  assign write_enable = ~read_request_q & (head_valid != '0);
   assign grant = write_enable ? pick : 4'b0000;
 
   always_ff @(posedge core_clk) begin
@@ -86,22 +105,49 @@ module deskew_bank (
     end
   end
 
+  // Control keeps a second copy of these pointers, one cycle behind.
+  logic [5:0] write_pointer_q [4];
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!reset_n_q) begin
+        write_pointer_q[lane] <= '0;
+      end else if (grant[lane]) begin
+        write_pointer_q[lane] <= write_pointer_q[lane] + 6'd1;
+      end
+    end
+  end
+
   always_comb begin
-    if (read_request) begin
-      address = {read_lane, read_pointer[6*read_lane +: 6]};
+    if (read_request_q) begin
+      address = read_address_q;
     end else begin
-      address = {write_lane, write_pointer[6*write_lane +: 6]};
+      address = {write_lane, write_pointer_q[write_lane]};
     end
   end
 
   sram_256x68 u_ring (
     .clk   (core_clk),
-    .ce    (read_request | write_enable),
-    .we    (~read_request),
+    .ce    (read_request_q | write_enable),
+    .we    (~read_request_q),
     .addr  (address),
     .wdata ({1'b0, write_marker, write_block}),
     .rdata (read_data)
   );
+
+  // WRITE REPORT
+  // Control sees each write one cycle late, from these flops beside the bank.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n_q) begin
+      write_done <= '0;
+    end else begin
+      write_done <= grant;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_done_marker <= write_marker;
+  end
 
   // MARKER DECODE
   logic        capture_q;

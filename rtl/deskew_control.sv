@@ -5,15 +5,14 @@ module deskew_control (
   input  logic [19:0]   sts_marker_lock,
   input  logic [1:0]    cfg_octet_40g,
   input  logic [9:0]    cfg_host_enable,
-  input  logic [19:0]   write_grant,     // flat lane written this cycle
-  input  logic [19:0]   write_marker,    // marker flag of each staged head
+  input  logic [19:0]   write_done,      // flat lane written in the previous cycle
+  input  logic [19:0]   write_marker,    // that write was a marker
   input  logic [4:0]    map_update,      // per bank
   input  logic [9:0]    map_lane,        // per bank, lane within the bank
   input  logic [29:0]   map_logical,     // per bank, {valid, logical lane}
   input  logic [19:0]   read_issue,      // flat lane read this cycle
   input  logic [9:0]    row_start,       // rows begun by the previous reader choice
   input  logic [9:0]    flag_mismatch,
-  output logic [119:0]  write_pointer,
   output logic [119:0]  read_pointer,
   output logic [9:0]    running,
   output logic [9:0]    start,
@@ -116,6 +115,10 @@ module deskew_control (
   end
 
   // RING STATE PER FLAT LANE
+  // Writes are counted one cycle after the bank grants them, and row starts when the reader
+  // reports them, so unread_q is the count of the previous cycle with this cycle's row starts
+  // already taken off. The overrun test pairs each write with the row start of its own cycle
+  // (row_taken_q), which keeps the limit exact at the cost of one cycle of detection.
   logic [5:0]  write_pointer_q [LANES];
   logic [5:0]  read_pointer_q [LANES];
   logic [5:0]  unread_q [LANES];       // written entries not yet in a started row
@@ -126,6 +129,8 @@ module deskew_control (
   logic [19:0] member_q [UNITS];
   logic [19:0] busy;
   logic [19:0] row_taken;
+  logic [19:0] row_taken_q;
+  logic [19:0] stop_lanes_q;           // lanes of a stream stopped in the previous cycle
   logic [19:0] overrun;
   logic [19:0] available;
 
@@ -138,18 +143,22 @@ module deskew_control (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    row_taken_q <= row_taken;
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      overrun[lane] = write_grant[lane] & ~row_taken[lane] & (unread_q[lane] == COUNT_LIMIT);
+      overrun[lane] = write_done[lane] & ~row_taken_q[lane] & (unread_q[lane] == COUNT_LIMIT);
       available[lane] = (unread_q[lane] > 6'd1)
-                        | ((unread_q[lane] == 6'd1) & (write_grant[lane] | ~row_taken[lane]))
-                        | (write_grant[lane] & ~row_taken[lane]);
+                        | ((unread_q[lane] == 6'd1) & (write_done[lane] | ~row_taken[lane]))
+                        | (write_done[lane] & ~row_taken[lane]);
     end
   end
 
   // STREAM START
   // A logical lane is claimed by the flat lane whose map names it, that holds an unexpired
-  // marker and lock, and that no running stream owns.
+  // marker and lock, and that no running stream owns or has just stopped.
   logic [19:0] claim [LANES];
   logic [19:0] claim_ok;
   logic [19:0] stream_lanes [UNITS];
@@ -160,7 +169,7 @@ module deskew_control (
     for (int logical = 0; logical < LANES; logical++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         claim[logical][lane] = map_q[lane][5] & (map_q[lane][4:0] == 5'(logical)) & marker_ok_q[lane]
-                               & ~busy[lane];
+                               & ~busy[lane] & ~stop_lanes_q[lane];
       end
       claim_ok[logical] = claim[logical] != '0;
     end
@@ -229,6 +238,14 @@ module deskew_control (
 
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
+      stop_lanes_q <= '0;
+    end else begin
+      stop_lanes_q <= stop_lanes;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n_q) begin
       align_loss <= '0;
     end else begin
       align_loss <= stop & loss & ~drop_config;
@@ -240,7 +257,7 @@ module deskew_control (
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset_n_q) begin
         write_pointer_q[lane] <= '0;
-      end else if (write_grant[lane]) begin
+      end else if (write_done[lane]) begin
         write_pointer_q[lane] <= write_pointer_q[lane] + 6'd1;
       end
     end
@@ -263,10 +280,10 @@ module deskew_control (
       if (!reset_n_q) begin
         unread_q[lane] <= '0;
       end else if (start_lanes[lane]) begin
-        unread_q[lane] <= marker_age_q[lane] + 6'd1 + 6'(write_grant[lane]);
-      end else if (write_grant[lane] & ~row_taken[lane]) begin
+        unread_q[lane] <= marker_age_q[lane] + 6'd1 + 6'(write_done[lane]);
+      end else if (write_done[lane] & ~row_taken[lane]) begin
         unread_q[lane] <= unread_q[lane] + 6'd1;
-      end else if (~write_grant[lane] & row_taken[lane]) begin
+      end else if (~write_done[lane] & row_taken[lane]) begin
         unread_q[lane] <= unread_q[lane] - 6'd1;
       end
     end
@@ -274,7 +291,6 @@ module deskew_control (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      write_pointer[6*lane +: 6] = write_pointer_q[lane];
       read_pointer[6*lane +: 6] = read_pointer_q[lane];
     end
   end
@@ -286,12 +302,12 @@ module deskew_control (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      marker_new[lane] = write_grant[lane] & write_marker[lane];
-      marker_valid_next[lane] = (marker_valid_q[lane] | marker_new[lane]) & sts_marker_lock[lane]
-                                & ~stop_lanes[lane];
+      marker_new[lane] = write_marker[lane];
+      marker_valid_next[lane] = ((marker_valid_q[lane] & ~stop_lanes_q[lane]) | marker_new[lane])
+                                & sts_marker_lock[lane];
       if (marker_new[lane]) begin
         marker_age_next[lane] = '0;
-      end else if (write_grant[lane] && (marker_age_q[lane] != 6'd63)) begin
+      end else if (write_done[lane] && (marker_age_q[lane] != 6'd63)) begin
         marker_age_next[lane] = marker_age_q[lane] + 6'd1;
       end else begin
         marker_age_next[lane] = marker_age_q[lane];

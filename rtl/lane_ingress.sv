@@ -9,7 +9,7 @@ module lane_ingress (
   output logic        head_valid,
   output logic [65:0] head_block,
   output logic        head_marker,
-  output logic        head_aged,     // head has waited 6 or more cycles
+  output logic        head_aged,     // head has waited 5 or more cycles
   output logic        credit
 );
 
@@ -80,7 +80,9 @@ module lane_ingress (
     end
   end
 
-  assign head_aged = head_valid & wait_count[2] & wait_count[1];
+  // Five cycles of wait, the blocked flag and two issue stages let an aged head win its
+  // bank no later than its eighth cycle of waiting.
+  assign head_aged = head_valid & wait_count[2] & (wait_count[1] | wait_count[0]);
 
   // CREDIT RETURN
   always_ff @(posedge core_clk) begin
