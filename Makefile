@@ -2,25 +2,27 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
 # TESTS
-# make test is what CI runs: the model's tests, the lane FIFO test, the bench
-# and its mutants under signoff, the partition through global placement with
-# its constraint and floorplan checks, and the early sign-off run of each
-# level. Each signoff run gets a folder of its own, since a run empties it.
+# make test is what CI runs, in two streams side by side. One runs the model's
+# tests, the lane FIFO test, and the bench with its mutants under signoff. The
+# other takes lane_rx through placement with its constraint, supply and
+# floorplan checks, writes its views, synthesizes the top on them, and runs
+# the early sign-off of both levels. Each signoff run gets a folder of its
+# own, since a run empties it first.
 SIGNOFF_CI = build/signoff/ci
 
-.PHONY: test test-model test-fifo test-function test-early
-test: test-model test-fifo test-function test-early
-
-test-model:
-	python3 -m pytest -q tests/test_model.py
-
-test-fifo:
-	bash tests/run_fifo_test.sh
+.PHONY: test test-function test-flow
+test:
+	$(MAKE) -j 2 test-function test-flow
 
 test-function:
+	python3 -m pytest -q tests/test_model.py
+	bash tests/run_fifo_test.sh
 	signoff run signoff/callisto_mlg.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/function
 
-test-early: lane_rx-gpl callisto_mlg-synth
+test-flow:
+	$(MAKE) lane_rx-place
+	$(MAKE) lane_rx-views
+	$(MAKE) callisto_mlg-synth
 	python3 scripts/check_floorplan.py --level lane_rx build/lane_rx/placed.odb
 	signoff run signoff/lane_rx.toml --early build/lane_rx/placed.odb -j $(NUM_CORES) --out $(SIGNOFF_CI)/lane_rx.early
 	signoff run signoff/callisto_mlg.toml --early $(call results,callisto_mlg)/1_synth.v -j $(NUM_CORES) --out $(SIGNOFF_CI)/callisto_mlg.early

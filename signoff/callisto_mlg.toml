@@ -42,16 +42,17 @@ modes = ["shift"]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
+name = ["core_rst_n", "axi_aresetn", "rx_rst_n*", "scan_*"]
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
+
+[[timing.port]]
 name = ["axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.90]
 output_ns = [0.0, 0.90]
 
-[[timing.port]]
-name = ["core_rst_n", "axi_aresetn", "rx_rst_n*", "scan_*"]
-modes = ["shift"]
-input_ns = [2.0, 2.0]
-output_ns = [2.0, 2.0]
 
 [[mode]]
 name = "func"
