@@ -84,6 +84,7 @@ package callisto_mlg_tb_pkg;
     int     lane_delay [20];        // filler blocks still to insert
     int     lane_skip [20];         // blocks still to drop
     int     lane_bip_flip [20];     // markers still to send with a wrong BIP
+    int     lane_wrong_marker [20]; // markers still to send with the partner lane's number
     logic [7:0] tx_bip [20];        // per logical lane
     int     next_row;
     bit     record_timing = 1'b0;
@@ -235,6 +236,10 @@ package callisto_mlg_tb_pkg;
         flat = logical_to_flat[lane];
         if (marker_row) begin
           sent = marker_block(MLG_M0[lane], MLG_M1[lane], MLG_M2[lane], tx_bip[lane]);
+          if (lane_wrong_marker[flat] > 0) begin
+            sent = marker_block(MLG_M0[lane ^ 1], MLG_M1[lane ^ 1], MLG_M2[lane ^ 1], tx_bip[lane]);
+            lane_wrong_marker[flat]--;
+          end
           if (lane_bip_flip[flat] > 0) begin
             sent[26] = ~sent[26];
             lane_bip_flip[flat]--;
@@ -922,6 +927,7 @@ package callisto_mlg_tb_pkg;
         lane_delay[f] = 0;
         lane_skip[f] = 0;
         lane_bip_flip[f] = 0;
+        lane_wrong_marker[f] = 0;
         lane_last_row[f] = -1;
         lane_head[f] = 0;
         lane_count[f] = 0;
@@ -1535,6 +1541,8 @@ module callisto_mlg_tb;
     if (in_phase) begin
       figure = "inphase_gblocks_per_s";
       for (int p = 0; p < 4; p++) bench.rx_phase[p] = 0.4;
+      // Halves of the lane map swapped, so that no lane keeps its own number.
+      for (int l = 0; l < 20; l++) bench.logical_to_flat[l] = (l + 10) % 20;
     end else begin
       figure = "deskew_gblocks_per_s";
       bench.shuffle_lanes();
@@ -1622,7 +1630,20 @@ module callisto_mlg_tb;
   task automatic core_reset_case(input string what);
     int jumps [10];
     logic [9:0] live;
+    logic [19:0] marker_dropped;
     longint release_cycle;
+    int phase;
+
+    // The reset lands three blocks after a marker row on flat lane 19, so that
+    // marker is still in that lane FIFO's storage when the FIFO is flushed.
+    // Lanes that passed the marker row before the reset must not report it
+    // again afterwards.
+    while (bench.lane_last_row[19] % bench.spacing_blocks != 3) wait_cycles(1);
+    marker_dropped = '0;
+    for (int f = 0; f < 20; f++) begin
+      phase = bench.lane_last_row[f] % bench.spacing_blocks;
+      marker_dropped[f] = phase >= 3 && phase <= bench.spacing_blocks - 64;
+    end
     live = bench.live_slots();
     bench.snapshot_jumps(jumps);
     bench.open_gap(live, '1);
@@ -1638,6 +1659,10 @@ module callisto_mlg_tb;
     core_rst_n = 1'b1;
     release_cycle = bench.cycle;
     check_host_ready_rise(release_cycle, what);
+    #(150.0);
+    for (int f = 0; f < 20; f++) begin
+      if (marker_dropped[f]) expect_reg(REG_LANE_MAP + 12'(4 * f), 32'h0, {what, ", marker from before the reset"});
+    end
     wait_restart(live, jumps, 9000.0, what);
     bench.close_gap(live);
     expect_reg(REG_ALIGN_LOSS, 32'h0, what);
@@ -1767,6 +1792,14 @@ module callisto_mlg_tb;
     bench.spacing_blocks = 256;
     bench.shuffle_lanes();
     bench.random_skews(1500);
+    // The four lanes of bank 4 get equal skew, so their writes reach the bank
+    // in the same cycle. Streams 0 and 8 run on flat lanes 16, 17 and 19 and
+    // keep running while flat lane 18 is disabled.
+    bench.place(16, 16);
+    bench.place(17, 17);
+    bench.place(0, 19);
+    bench.place(1, 1);
+    for (int f = 17; f < 20; f++) bench.skew_bits[f] = bench.skew_bits[16];
     bench.random_phases();
     start_watchdog(80000.0);
     start_bench();
@@ -1775,7 +1808,7 @@ module callisto_mlg_tb;
     wait_started(live, 16000.0, "start");
     bench.close_gap(live);
 
-    gated_lanes = bench.flat_mask(3) | bench.flat_mask(12);
+    gated_lanes = bench.flat_mask(3) | bench.flat_mask(12) | bench.flat_mask(18);
     gated_hosts = 10'b10_0010_0000;
     affected = bench.slots_of(gated_lanes);
     bench.snapshot_jumps(jumps);
@@ -1839,7 +1872,7 @@ module callisto_mlg_tb;
     bit pending;
     do begin
       pending = 1'b0;
-      for (int f = 0; f < 20; f++) if (bench.lane_bip_flip[f] != 0) pending = 1'b1;
+      for (int f = 0; f < 20; f++) if (bench.lane_bip_flip[f] != 0 || bench.lane_wrong_marker[f] != 0) pending = 1'b1;
       if (pending) wait_cycles(50);
     end while (pending);
     last_row = bench.next_row;
@@ -1890,13 +1923,14 @@ module callisto_mlg_tb;
   task automatic run_relock();
     int jumps [10];
     int f;
+    logic [19:0] flats;
     logic [9:0] affected;
     logic [31:0] data;
     bench.spacing_blocks = 256;
     bench.shuffle_lanes();
     bench.random_skews(2000);
     bench.random_phases();
-    start_watchdog(40000.0);
+    start_watchdog(60000.0);
     start_bench();
     bring_up(4, 0, 32'hFFFFF);
     wait_started(10'h3FF, 16000.0, "start");
@@ -1928,6 +1962,29 @@ module callisto_mlg_tb;
     expect_reg(REG_ALIGN_LOSS, 32'(affected), "after writing 0");
     reg_write(REG_ALIGN_LOSS, 32'(affected));
     expect_reg(REG_ALIGN_LOSS, 32'h0, "after W1C");
+
+    // A valid marker of the partner's lane number is a miss, and four misses
+    // in a row lose marker lock. One lane in each of three partitions.
+    flats = bench.flat_mask(4) | bench.flat_mask(12) | bench.flat_mask(18);
+    affected = bench.slots_of(flats);
+    bench.open_gap(affected, flats);
+    for (int g = 0; g < 20; g++) if (flats[g]) bench.lane_wrong_marker[g] = 4;
+    wait_flips_done();
+    reg_read(REG_MARKER_LOCK, data);
+    if ((data[19:0] & flats) != 0) begin
+      bench.fail($sformatf("marker lock %h kept after four markers of the wrong lane", data[19:0]));
+    end
+    if ((data[19:0] | flats) != 20'hFFFFF) bench.fail($sformatf("marker lock %h on other lanes", data[19:0]));
+    bench.open_gap(affected, flats);
+    check_flowing(10'h3FF & ~affected, 500.0, "others during wrong markers");
+    bench.snapshot_jumps(jumps);
+    wait_restart(affected, jumps, 16000.0, "wrong markers");
+    bench.close_gap(affected);
+    check_flowing(10'h3FF, 800.0, "after wrong markers");
+    expect_reg(REG_MARKER_LOCK, 32'hFFFFF, "after wrong markers");
+    expect_reg(REG_ALIGNED, 32'h3FF, "after wrong markers");
+    expect_reg(REG_ALIGN_LOSS, 32'(affected), "after wrong markers");
+    check_lane_map("after wrong markers");
   endtask
 
   // SKEW BEYOND THE DESKEW DEPTH
@@ -2055,22 +2112,31 @@ module callisto_mlg_tb;
       bench.place(l, octet_flats[l]);
       octet_lanes[octet_flats[l]] = 1'b1;
     end
+    bench.place(10, 12);
+    bench.place(11, 17);
     bench.random_phases();
     bench.record_timing = 1'b1;
     bench.credit_window[0] = 64;
     bench.credit_period[0] = 1;
+    bench.credit_window[5] = 64;
+    bench.credit_period[5] = 1;
     start_watchdog(45000.0);
     start_bench();
 
-    // 10G stream 0 alone on flat lanes 0 and 5.
-    bring_up(4, 0, 32'(bench.flat_mask(0) | bench.flat_mask(5)));
+    // 10G streams 0 and 5 alone, on flat lanes 0 and 5 and on 12 and 17, one
+    // lane in each bank but bank 2.
+    bring_up(4, 0, 32'(bench.flat_mask(0) | bench.flat_mask(5) | bench.flat_mask(12) | bench.flat_mask(17)));
     bench.latency_check[0] = 1'b1;
-    wait_started(10'h001, 16000.0, "10G start");
-    bench.close_gap(10'h001);
+    bench.latency_check[5] = 1'b1;
+    wait_started(10'h021, 16000.0, "10G start");
+    bench.close_gap(10'h021);
     #(3000.0);
     bench.latency_check[0] = 1'b0;
-    bench.note($sformatf("10G latency at most %0.3f ns, bound %0.3f ns", bench.latency_max[0],
-                   6.0 * bench.rx_period + 19.0 * bench.core_period));
+    bench.latency_check[5] = 1'b0;
+    for (int s = 0; s < 10; s += 5) begin
+      bench.note($sformatf("10G latency of stream %0d at most %0.3f ns, bound %0.3f ns", s, bench.latency_max[s],
+                     6.0 * bench.rx_period + 19.0 * bench.core_period));
+    end
 
     // 40G stream of octet 0 alone.
     reg_write(REG_LANE_ENABLE, 32'(octet_lanes));
