@@ -505,39 +505,67 @@ simulation, flat timing across the hierarchy, insertion delay and skew, the
 SLVT share and the Gray-bus report. doc/design_review.rst maps each fault found
 in review to these tests.
 
+Deskew protocol models
+----------------------
+
+Lane ordering through the deskew banks was model-checked in Murphi before the
+deskew RTL was written (model/murphi, run by ``make model``). The models, their
+sizes and what they leave out are described in model/murphi/README.rst. They
+settled these rules, which the RTL follows:
+
+- A recorded marker expires once its lane has written 62 more blocks, and a
+  stream starts only when every one of its lanes holds an unexpired marker.
+  Without expiry a stream can start a ring period off, since spacings of 512
+  and 16384 blocks put every marker on the same ring address.
+- A lane's marker record is cleared while its marker lock is low, and a marker
+  is recorded only while the lock is seen. A lane without lock writes nothing,
+  so expiry alone never ages a stale record.
+- The marker spacing must exceed the expiry plus the skew plus the blocks in
+  flight between the partition and the ring. The smallest spacing of 256
+  blocks leaves room for 62 + 47 + 16 + 2.
+- A running stream stops when a lane would hold more than 62 unread entries,
+  or a write would land on an unread entry.
+
+The bank pipeline model found no overrun, lost write or unbounded wait with
+reads winning and the write guard. The starvation that makes reads win needs
+four lanes a bank in phase, beyond the model's size, so the bench's in-phase
+run covers it.
+
 Measured sizes
 --------------
 
-The figures below come from the run records in runs/ (r01 and r02).
+The figures below come from the run records in runs/ (r01, r02 and r04).
 
-==========================  ==========================  ==========================
-Figure                      lane_rx (r01)               callisto_mlg (r02)
-==========================  ==========================  ==========================
-Cells at synthesis          25,472                      107,223 own logic
-Cells placed (no taps)      24,165                      107,618
-Die                         79.2 x 84.6 um              372 x 186 um
-Utilization placed          57%                         74% of the free core
-SLVT share placed           11.2%                       10.2%
-core_clk trial tree         134 to 169 ps               569 to 1263 ps
-==========================  ==========================  ==========================
+==========================  ===============  ===================  ===================
+Figure                      lane_rx (r01)    callisto_mlg (r02)   callisto_mlg (r04)
+==========================  ===============  ===================  ===================
+Cells at synthesis          25,472           107,223 own logic    91,385 own logic
+Cells placed (no taps)      24,165           107,618              88,733
+Die                         79.2 x 84.6 um   372 x 186 um         372 x 186 um
+Utilization placed          57%              47% of free core     47% of free core
+SLVT share placed           11.2%            10.2%                8.7%
+core_clk setup WNS, placed  +220 ps          -163 ps              +17.5 ps
+==========================  ===============  ===================  ===================
 
 FIFO_DEPTH stays at 8, which gives the partition count nearest 26,000. The
-partition's own core_clk tree takes about 170 ps, against the 120 ps assumed
-in the insertion estimate above.
+partition's own core_clk tree takes 134 to 169 ps in r01's trial, against the
+120 ps assumed in the insertion estimate above. The stock tree of the top in
+r02 reached 1263 ps, which confirms that the planned trunk is required.
 
-The top's own logic is about six times the 17,000 cells planned. The plan's
-sub-estimates left out most of the storage that the units need (ingress
+The top's own logic is more than five times the 17,000 cells planned. The
+sub-estimates left out most of the storage that the units need: ingress
 staging of 2 x 67 bits for each of 20 lanes, two 58-bit scrambler states and
 a block pipeline in every stream unit, the elastic write queues and the
-memory wrappers' registers). r02 was synthesized before the stream unit and
-elastic queues were reduced (10G units now have 2-entry input queues with one
-write slot, units 0 and 4 keep 8 entries with two, and each host lane has a
-3-entry write queue), which cut the stream output path from 41,176 to 34,343
-generic cells. The specification's planned top size stays open until the next
-synthesis gives its figure.
+memory wrappers' registers. Between r02 and r04 the stream unit input queues
+were cut to 2 entries with one write slot in the 10G-only units (units 0 and
+4 keep 8 entries with two slots for the 40G row), and the elastic write
+queues to 3 entries, the least that drops nothing when two 10G units catch up
+into one pair. The planned top size stays open with the r04 figure.
 
-The stock clock tree of r02 reaches 1263 ps, which confirms that the planned
-trunk is required.
+The reset and deskew fixes of r04 added two core cycles to the deskew, so the
+latency budget above is no longer met for the last block of a 40G row (an
+estimated 15 to 16 cycles against 14). It stays open until the deskew gains
+those cycles back.
 
 References
 ----------

@@ -12,6 +12,8 @@ Run  Level         Stage reached       WNS (ns)  TNS (ns)    Hold (ns) Overflow 
 ===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
 r01  lane_rx       detailed placement  +0.220    0           +0.020    -         -    3,630 um2, 24,165 cells      r01_lane_rx_place.rst
 r02  callisto_mlg  detailed placement  -0.163    -448.7      -0.234    -         -    50,432 um2, 107,618 cells    r02_top_place.rst
+r03  callisto_mlg  synthesis, stopped  -         -           -         -         -    90,361 cells at synthesis    r04_top_place.rst
+r04  callisto_mlg  detailed placement  +0.0175   0           -0.235    -         -    47,571 um2, 88,733 cells     r04_top_place.rst
 ===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be

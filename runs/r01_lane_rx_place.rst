@@ -5,7 +5,7 @@ The first run of the partition at full size, FIFO_DEPTH 8, from synthesis
 through detailed placement with ``make lane_rx-place``, followed by views and a
 trial clock tree (``make lane_rx-views lane_rx-clock-trial``).
 
-.. image:: figures/lane_rx_placed.png
+.. image:: figures/lane_rx_placed_r01.png
    :width: 400
 
 Sizing

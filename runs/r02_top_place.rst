@@ -5,7 +5,7 @@ The first top at full size: four lane_rx instances from r01's abstract, 20
 fakeram7_256x34 macros and the top's own logic, through detailed placement
 with ``make callisto_mlg-place``, then a trial clock tree.
 
-.. image:: figures/callisto_mlg_placed.png
+.. image:: figures/callisto_mlg_placed_r02.png
    :width: 600
 
 Size
