@@ -1226,7 +1226,7 @@ module callisto_mlg_tb;
       for (int h = 0; h < 10; h++) begin
         logic pulse;
         pulse = 1'b0;
-        if (host_ready === 1'b1) begin
+        if (monitor_on && host_ready === 1'b1) begin
           if (bench.credit_grant[h] > 0) begin
             pulse = 1'b1;
             bench.credit_grant[h]--;
