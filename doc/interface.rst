@@ -609,6 +609,9 @@ one credit per cycle in which ``host_credit<h>`` is high.
 - ``host_ready`` is low while the core domain is in reset and for 16 core
   cycles after the synchronized reset ends, between 16 and 20 core cycles after
   ``core_rst_n`` rises. The credit count is 0 when ``host_ready`` rises.
+- At power-up ``host_ready`` is undefined until the third ``core_clk`` edge
+  after ``core_rst_n`` falls, because the reset reaches it through the
+  synchronizer. The host must not grant credits before then.
 - The host clears its own count of granted credits when ``host_ready`` falls
   and grants its full count again after it rises.
 - To keep a stream flowing, the host must return credits at least at the far
