@@ -8,13 +8,14 @@ The design is not signed off. Both levels are placed at full size, and nothing i
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/, r04 built from commit "Deskew: bank grant from flops beside each bank") and from the bench under `signoff run --only lock,design,bench` on the same RTL.
+Figures come from the runs named in the last column (records in runs/, r04 built from commit "Deskew: bank grant from flops beside each bank") and from `signoff run --only lock,design,bench,mutants` on the same RTL, as CI runs it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Deskew throughput, workload run | at least 1.555 G blocks/s | 1.5605 | bench, workload |
-| Throughput with the SerDes in phase | at least 1.555 G blocks/s | 1.5607 | bench, inphase |
+| Deskew throughput, workload run | at least 1.555 G blocks/s | 1.5604 | bench, workload |
+| Throughput with the SerDes in phase | at least 1.555 G blocks/s | 1.5610 | bench, inphase |
 | Blocks lost, duplicated or reordered | none | none in all twelve runs | bench |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 | signoff mutants |
 | Latency at the pins, lanes aligned | 6 rx_clk + 19 core_clk (37.6 ns) | 34.0 ns (40G), 31.5 ns (10G) | bench, latency |
 | Latency, partition output to host lane | at most 14 core cycles | 15 to 16 estimated for a 40G row | unit benches, r04 |
 | lane_rx setup at SS, placed | WNS no worse than -0.05 ns | +0.220 ns core_clk, +0.346 ns rx_clk | r01 |
@@ -50,7 +51,7 @@ This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO
 
 Closed:
 
-- specification, review table, reference model, Murphi models and the twelve-run bench, all passing
+- specification, review table, reference model, Murphi models and the twelve-run bench, all passing (about 19 s of simulation), with the mutant bars met
 - both levels synthesized and placed at full size within 5% of the period (r01, r04), with the floorplan checked
 
 Open, each with its figure in signoff/pending where signoff judges it:
