@@ -55,3 +55,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; the RTL declares the ports with outputs tied low"
+
+# The partition is tested where it stands, in the top's bench, whose RTL
+# holds the SRAM pairs.
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
