@@ -10,8 +10,9 @@ doc/interface.rst).
 The last column names the test or run that covers each row. Bench runs are the
 top testbench's ``+test=NAME`` runs. The insertion and skew script, the
 four-state reset simulation, the Gray-bus report and the run records come with
-the first full pass through the flow and are named here as planned. No row is
-marked as passed here. Results are entered in runs/.
+the first full pass through the flow and are named here as planned. Every
+bench run named here passes on the current RTL, and the Murphi models pass
+under ``make model``. Flow results are in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +99,8 @@ marked as passed here. Results are entered in runs/.
      - medium
      - Sub-estimates restated to sum to 17,000. Placed cells are tracked
        against synthesized cells.
-     - Synthesis and placement run records in runs/ (planned)
+     - Run records r01, r02 and r04 in runs/ (the top's own logic came to
+       91,385 cells in r04, which stays open in signoff/pending)
    * - 9
      - The core_clk estimate ignored distance. The east partition pin is about
        316 um and the north-east host registers about 450 um from the west
@@ -107,8 +109,9 @@ marked as passed here. Results are entered in runs/.
      - Repeated BUFx12 trunk on M6 and M7 with a double-width rule, an
        estimate of 450 to 490 ps from the distances, gated branches tapped one
        level early.
-     - Insertion and skew script on the first placed top with a trial tree,
-       and after every clock tree run (planned)
+     - Trial tree on the first placed top (r02: 1263 ps with the stock
+       builder and no trunk, so the trunk is required), and the insertion
+       and skew script after every clock tree run (planned)
    * - 10
      - The divider stops with the core reset. If axi_aresetn is released
        together with core_rst_n, the ctl_clk reset synchronizer sees no edge
