@@ -585,6 +585,12 @@ The slave follows AXI4-Lite with at most one write and one read in flight.
   sees ``axi_arvalid`` with no read response pending.
   ``axi_rvalid`` rises on the accepting edge and holds until ``axi_rready``.
 - All ready and valid outputs are low while the ctl_clk domain is in reset.
+- At power-up ``core_rst_n`` and ``axi_aresetn`` must be asserted together for
+  at least 3 core cycles, which holds the divider and starts ctl_clk from a
+  known phase. ctl_clk is stopped while both are asserted, so the AXI ready,
+  valid and response outputs are undefined until the first rising edge of
+  ctl_clk after the first of the two pins rises. They are low from that edge
+  until the ctl_clk domain leaves reset.
 
 A master on core_clk finds the ctl_clk edges from ``ctl_phase``. The core_clk
 edges at which it samples ``ctl_phase`` low are the rising edges of ctl_clk.

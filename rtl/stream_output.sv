@@ -31,7 +31,9 @@ module stream_output (
 
   // MODE CHANGE
   // A CONTROL change holds the octet disabled for a few cycles, so that blocks of the old stream still
-  // in the read path drain through units that are in reset.
+  // in the read path drain through units that are in reset. Reset clears the
+  // mode to 10G rather than sampling CONTROL, whose domain may not have been
+  // reset yet at power-up, and a 40G setting then counts as a change.
   logic [1:0]      octet_40g_q;
   logic [1:0][3:0] hold_q;
   logic [1:0]      octet_hold;
@@ -39,7 +41,7 @@ module stream_output (
   always_ff @(posedge core_clk) begin
     for (int octet = 0; octet < 2; octet++) begin
       if (!reset_n_q) begin
-        octet_40g_q[octet] <= cfg_octet_40g[octet];
+        octet_40g_q[octet] <= 1'b0;
         hold_q[octet] <= '0;
       end else if (cfg_octet_40g[octet] != octet_40g_q[octet]) begin
         octet_40g_q[octet] <= cfg_octet_40g[octet];

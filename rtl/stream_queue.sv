@@ -17,15 +17,6 @@ module stream_queue #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int INDEX_BITS = $clog2(DEPTH);
 
-  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index, input int step);
-    int sum;
-    sum = int'(index) + step;
-    if (sum >= DEPTH) begin
-      sum = sum - DEPTH;
-    end
-    return INDEX_BITS'(sum);
-  endfunction
-
   logic [DEPTH-1:0][WIDTH-1:0] entry_q;
   logic [COUNT_BITS-1:0]       count_q;
   logic [INDEX_BITS-1:0]       read_q;
@@ -46,7 +37,7 @@ module stream_queue #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (count_q > COUNT_BITS'(slot)) begin
-        head_data[slot] = entry_q[advance(read_q, slot)];
+        head_data[slot] = entry_q[INDEX_BITS'((int'(read_q) + slot) % DEPTH)];
         head_valid[slot] = 1'b1;
       end else begin
         head_data[slot] = in_data[slot - int'(count_q)];
@@ -71,7 +62,7 @@ module stream_queue #(
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (in_valid[slot] && (2'(slot) >= arrivals_popped)) begin
-        entry_q[advance(write_q, slot - int'(arrivals_popped))] <= in_data[slot];
+        entry_q[INDEX_BITS'((int'(write_q) + slot - int'(arrivals_popped)) % DEPTH)] <= in_data[slot];
       end
     end
   end
@@ -83,8 +74,8 @@ module stream_queue #(
       write_q <= '0;
     end else begin
       count_q <= count_q + COUNT_BITS'(arrival_count) - COUNT_BITS'(pop_count);
-      read_q <= advance(read_q, int'(stored_popped));
-      write_q <= advance(write_q, int'(arrival_count) - int'(arrivals_popped));
+      read_q <= INDEX_BITS'((int'(read_q) + int'(stored_popped)) % DEPTH);
+      write_q <= INDEX_BITS'((int'(write_q) + int'(arrival_count) - int'(arrivals_popped)) % DEPTH);
     end
   end
 
