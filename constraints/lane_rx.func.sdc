@@ -37,6 +37,14 @@ set_output_delay {*}$core_outside 600 [get_ports {lane_valid* lane_block* lane_m
 set_input_delay {*}$core_outside 600 [get_ports lane_credit*]
 set_input_delay {*}$core_outside 300 [get_ports cfg_*]
 
+# SCAN PORTS
+# Chains carry no data in functional mode, but each scan port gets its chain
+# clock's budget, so that the first SI and scan_out are constrained endpoints.
+set_input_delay {*}$rx_outside 500 [get_ports {scan_in[0]}]
+set_output_delay {*}$rx_outside 500 [get_ports {scan_out[0]}]
+set_input_delay {*}$core_outside 500 [get_ports {scan_in[1]}]
+set_output_delay {*}$core_outside 500 [get_ports {scan_out[1]}]
+
 # CLOCK CROSSINGS
 # rx_clk and core_clk are asynchronous. Every crossing ends on a synchronizer
 # or is held stable by a synchronized pointer, so it is bounded, not timed.

@@ -6,10 +6,12 @@ Usage:
   scripts/check_floorplan.py --level callisto_mlg build/callisto_mlg/placed.odb
   scripts/check_floorplan.py --level lane_rx tests/floorplan/lane_rx_bad_sides.def      (fails)
   scripts/check_floorplan.py --level callisto_mlg tests/floorplan/callisto_mlg_bad_macros.def   (fails)
+  scripts/check_floorplan.py --level lane_rx tests/floorplan/lane_rx_bad_scan.def       (fails)
 
 A DEF is read with the platform's LEFs (and --lef for more). The script runs
 itself under 'openroad -python' when started from a plain Python. It prints
-one line per rule and exits 1 when any rule fails or cannot be judged.
+one line per rule and exits 1 when any rule fails or cannot be judged. The
+scan rule walks the chains, so it needs a database taken after stitching.
 """
 
 import argparse
@@ -208,24 +210,167 @@ def odb_wire_layers(wire):
     return layers
 
 
-def check_scan(report, block):
-    scan = plain = 0
-    stitched = 0
+# SCAN CHAINS
+# Own chains by scan bit and clock domain, as the flow stitches them, and the
+# partition chains that the top passes through (scan bit: instance, bit).
+CHAINS = {
+    "lane_rx": {0: "rx_clk", 1: "core_clk"},
+    "callisto_mlg": {8: "core_clk", 9: "core_clk", 10: "ctl_clk"},
+}
+PASS_THROUGH = {
+    "callisto_mlg": {2 * lane + bit: (f"u_lane{lane}", bit) for lane in range(4) for bit in range(2)},
+}
+FIRST_STAGE = re.compile(r"stages_q\\?\[0\\?\]")
+CLOCK_PASS = {"ICG": "CLK", "BUF": "A", "HB": "A", "INV": "A"}
+
+
+def driver_of(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def clock_root(net):
+    """The input port or ctl_clk mux behind a clock net, through gates, buffers and inverters."""
+    inversions = 0
+    for _ in range(32):
+        if net is None:
+            return None, "an open clock pin"
+        port = next((bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"), None)
+        if port is not None:
+            return port.getName(), inversions
+        driver = driver_of(net)
+        if driver is None:
+            return None, f"undriven net {net.getName()}"
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if "u_ctl_mux" in inst.getName() and master.startswith("AO22"):
+            return "ctl_clk", inversions
+        kind = next((prefix for prefix in CLOCK_PASS if master.startswith(prefix)), None)
+        if kind is None:
+            return None, f"{inst.getName()} ({master})"
+        inversions += kind == "INV"
+        net = inst.findITerm(CLOCK_PASS[kind]).getNet()
+    return None, "a clock path deeper than 32 cells"
+
+
+def scan_loads(net):
+    """SI pins, partition scan_in pins and scan_out ports that a net reaches through buffers and
+    inverters, each with the number of inverters on the way."""
+    found, seen, nets = [], set(), [(net, 0)]
+    while nets:
+        current, inversions = nets.pop()
+        if current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                found.append(("port", bterm.getName(), inversions))
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if master.getName().startswith("SDFH") and pin == "SI":
+                found.append(("flop", inst, inversions))
+            elif master.isBlock() and pin.startswith("scan_in"):
+                found.append(("partition", (inst.getName(), pin), inversions))
+            elif iterm.isInputSignal() and re.match(r"^(BUF|HB|INV)", master.getName()):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    nets.append((output, inversions + master.getName().startswith("INV")))
+    return found
+
+
+def walk_chain(block, bit, limit):
+    """Flops of one chain from scan_in[bit], the partition pins that it passes and the inverters
+    between flops, or the reason that it breaks."""
+    port = block.findBTerm(f"scan_in[{bit}]")
+    if port is None or port.getNet() is None:
+        return [], [], 0, f"scan_in[{bit}] is missing or open"
+    flops, partitions, inverters = [], [], 0
+    net, where = port.getNet(), f"scan_in[{bit}]"
+    for _ in range(limit):
+        loads = scan_loads(net)
+        if len(loads) != 1:
+            state = "breaks" if not loads else f"forks into {len(loads)}"
+            return flops, partitions, inverters, f"chain {bit} {state} after {where}"
+        kind, target, inversions = loads[0]
+        inverters += inversions
+        if kind == "port":
+            if target != f"scan_out[{bit}]":
+                return flops, partitions, inverters, f"chain {bit} leaves on {target}"
+            return flops, partitions, inverters, None
+        if kind == "flop":
+            flops.append(target)
+            net, where = target.findITerm("QN").getNet(), target.getName()
+        else:
+            name, pin = target
+            partitions.append(target)
+            out = block.findInst(name).findITerm(pin.replace("scan_in", "scan_out"))
+            net, where = out.getNet(), f"{name}/{out.getMTerm().getName()}"
+        if net is None:
+            return flops, partitions, inverters, f"chain {bit} breaks after {where}"
+    return flops, partitions, inverters, f"chain {bit} loops"
+
+
+def check_scan(report, level, block):
+    scan, plain = [], 0
     for inst in block.getInsts():
         name = inst.getMaster().getName()
         if name.startswith("SDF"):
-            scan += 1
-            si = inst.findITerm("SI")
-            d = inst.findITerm("D")
-            if si is not None and si.getNet() is not None and (d is None or si.getNet() != d.getNet()):
-                stitched += 1
+            scan.append(inst)
         elif re.match(r"^(DFF|DHL|DLL)", name):
             plain += 1
-    report.rule("scan flops", scan > 0 and plain == 0, f"{scan} scan flops, {plain} flops or latches without scan")
-    if scan and stitched == 0:
-        report.note("the chains are not stitched yet: every SI pin still takes its own flop's D net")
-    elif scan:
-        report.note(f"{stitched} of {scan} SI pins are on a chain")
+    report.rule("scan flops", bool(scan) and plain == 0,
+                f"{len(scan)} scan flops, {plain} flops or latches without scan")
+
+    own, through = CHAINS[level], PASS_THROUGH.get(level, {})
+    ports = sorted(int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)) for bterm in block.getBTerms()
+                   if re.fullmatch(r"scan_in\[\d+\]", bterm.getName()))
+    report.rule("scan chain count", ports == sorted(list(own) + list(through)),
+                f"{len(ports)} scan_in bits, the level has {len(own)} own and {len(through)} partition chains")
+
+    unstitched = [inst.getName() for inst in scan if inst.findITerm("SI").getNet() is not None
+                  and inst.findITerm("SI").getNet() == inst.findITerm("D").getNet()]
+    if scan and len(unstitched) == len(scan):
+        report.rule("scan chains", False, "every SI pin still takes its own flop's D net: the database is not stitched")
+        return
+
+    seen, problems, lengths = {}, [], []
+    if unstitched:
+        problems.append(f"{len(unstitched)} SI pins take their own D net (first {unstitched[0]})")
+    for bit in sorted(own):
+        flops, partitions, _, fault = walk_chain(block, bit, len(scan) + 1)
+        if fault:
+            problems.append(fault)
+        if partitions:
+            problems.append(f"chain {bit} runs through {partitions[0][0]}")
+        roots = {}
+        for inst in flops:
+            seen.setdefault(inst.getName(), []).append(bit)
+            root, inversions = clock_root(inst.findITerm("CLK").getNet())
+            key = root if root is not None and inversions % 2 == 0 else "unclassified"
+            roots[key] = roots.get(key, 0) + 1
+        wrong = {root: count for root, count in roots.items() if root != own[bit]}
+        if wrong:
+            problems.append(f"chain {bit} holds flops of {wrong}, not only {own[bit]}")
+        if flops and FIRST_STAGE.search(flops[-1].getName()):
+            problems.append(f"chain {bit} ends on synchronizer stage {flops[-1].getName()}")
+        lengths.append(f"{bit}:{len(flops)}")
+    for bit, (instance, pin_bit) in sorted(through.items()):
+        flops, partitions, _, fault = walk_chain(block, bit, len(scan) + 1)
+        if fault:
+            problems.append(fault)
+        elif flops or partitions != [(instance, f"scan_in[{pin_bit}]")]:
+            problems.append(f"chain {bit} should pass through {instance} bit {pin_bit} alone")
+        lengths.append(f"{bit}:{instance}")
+
+    missing = [inst.getName() for inst in scan if inst.getName() not in seen]
+    twice = [name for name, bits in seen.items() if len(bits) > 1]
+    if missing:
+        problems.append(f"{len(missing)} flops on no chain (first {missing[0]})")
+    if twice:
+        problems.append(f"{len(twice)} flops on several chains (first {twice[0]})")
+    report.rule("scan chains", not problems,
+                f"lengths {' '.join(lengths)}" + (f"; {'; '.join(problems[:6])}" if problems else ""))
 
 
 def macro_box(block, inst):
@@ -339,7 +484,7 @@ def check(args):
     check_utilization(report, args.level, block, rule["utilization_pct"])
     check_pin_sides(report, block, rule["sides"])
     check_layers(report, args.level, db, block)
-    check_scan(report, block)
+    check_scan(report, args.level, block)
     if "partitions" in rule:
         check_partitions(report, block, rule)
         check_macros(report, block, rule)
