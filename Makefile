@@ -3,11 +3,12 @@ NUM_CORES ?= 4
 
 # TESTS
 # make test is what CI runs, in two streams side by side. One runs the model's
-# tests, the lane FIFO test, and the bench with its mutants under signoff. The
-# other takes lane_rx through placement with its constraint, supply and
-# floorplan checks, writes its views, synthesizes the top on them, and runs
-# the early sign-off of both levels. Each signoff run gets a folder of its
-# own, since a run empties it first.
+# tests, the lane FIFO test, and the bench with its coverage and mutants under
+# signoff. The other takes lane_rx through placement with its chains stitched,
+# checks its constraints, supply, floorplan and scan shift, writes its views,
+# synthesizes the top on them, runs the four-state reset simulation of both
+# netlists, and the early sign-off of both levels. Each signoff run gets a
+# folder of its own, since a run empties it first.
 SIGNOFF_CI = build/signoff/ci
 
 .PHONY: test test-function test-flow
@@ -17,15 +18,25 @@ test:
 test-function:
 	python3 -m pytest -q tests/test_model.py
 	bash tests/run_fifo_test.sh
-	signoff run signoff/callisto_mlg.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/function
+	$(reset_sim) --rtl --out build/reset_sim/rtl
+	signoff run signoff/callisto_mlg.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/function
 
 test-flow:
 	$(MAKE) lane_rx-place
 	$(MAKE) lane_rx-views
 	$(MAKE) callisto_mlg-synth
+	$(reset_sim) --top lane_rx $(call results,lane_rx)/1_synth.v --out build/reset_sim/lane_rx
+	$(reset_sim) $(call results,callisto_mlg)/1_synth.v $(call results,lane_rx)/1_synth.v \
+	  --out build/reset_sim/callisto_mlg
+	$(reset_sim) --lanes-off $(call results,callisto_mlg)/1_synth.v $(call results,lane_rx)/1_synth.v \
+	  --out build/reset_sim/callisto_mlg_lanes_off
 	python3 scripts/check_floorplan.py --level lane_rx build/lane_rx/placed.odb
+	python3 tests/scan/shift.py --level lane_rx build/lane_rx/placed.odb
 	signoff run signoff/lane_rx.toml --early build/lane_rx/placed.odb -j $(NUM_CORES) --out $(SIGNOFF_CI)/lane_rx.early
 	signoff run signoff/callisto_mlg.toml --early $(call results,callisto_mlg)/1_synth.v -j $(NUM_CORES) --out $(SIGNOFF_CI)/callisto_mlg.early
+
+# Four-state reset simulation in Icarus of the synthesized or routed netlists.
+reset_sim = python3 tests/reset_sim/run_reset_sim.py
 
 -include model/model.mk
 
@@ -34,9 +45,14 @@ test-flow:
 # scan twin, so synthesis must map every flop to DFFHQN.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Thread counts are fixed for each level, since placement and routing results
+# follow them.
+CORES_lane_rx = 4
+CORES_callisto_mlg = 8
+
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  NUM_CORES=$(CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 results = build/$(1)/results/asap7/$(1)/base
 
@@ -63,7 +79,7 @@ save_image = \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
 
 # LANE PARTITION
-.PHONY: lane_rx-synth lane_rx-gpl lane_rx-place lane_rx-views lane_rx-clean
+.PHONY: lane_rx-synth lane_rx-gpl lane_rx-place lane_rx-views lane_rx-route lane_rx-clean
 lane_rx-synth:
 	$(call orfs,lane_rx) synth
 
@@ -80,19 +96,29 @@ lane_rx-place:
 	cp $(call results,lane_rx)/3_place.odb build/lane_rx/placed.odb
 
 # Timing views are written one corner a session: with several corners
-# loaded, every view gets the slow clock-to-output.
+# loaded, every view gets the slow clock-to-output. VIEW_SOURCE is the stage
+# they are written from (3_place for the top's early runs, 6_final at the end).
+VIEW_SOURCE ?= 3_place
+views = \
+  for corner in slow fast typical; do \
+    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/build/$(1)/views \
+    $(call orfs,$(1)) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+      RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+  done
+
 lane_rx-views:
-	for corner in slow fast typical; do \
-	  $(call orfs,lane_rx) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
-	done
-	mkdir -p build/lane_rx/views
-	cp $(call results,lane_rx)/lane_rx_*.lib build/lane_rx/views/
+	$(call views,lane_rx)
+
+# Clock tree with the stitched chains, routing, fill and GDS.
+lane_rx-route:
+	$(call orfs,lane_rx) finish
+	$(call check_constraints,lane_rx,6_final,1)
 
 lane_rx-clean:
 	$(call orfs,lane_rx) clean_all
 
 # TOP
-.PHONY: callisto_mlg-synth callisto_mlg-place callisto_mlg-clean
+.PHONY: callisto_mlg-synth callisto_mlg-place callisto_mlg-route callisto_mlg-views callisto_mlg-clean
 callisto_mlg-synth:
 	$(call orfs,callisto_mlg) synth
 
@@ -102,6 +128,14 @@ callisto_mlg-place:
 	$(call report_place,callisto_mlg)
 	$(call save_image,callisto_mlg)
 	cp $(call results,callisto_mlg)/3_place.odb build/callisto_mlg/placed.odb
+
+# The trunk and tree, the stitched chains, routing, fill and GDS.
+callisto_mlg-route:
+	$(call orfs,callisto_mlg) finish
+	$(call check_constraints,callisto_mlg,6_final,1)
+
+callisto_mlg-views:
+	$(call views,callisto_mlg)
 
 callisto_mlg-clean:
 	$(call orfs,callisto_mlg) clean_all
@@ -121,6 +155,22 @@ lane_rx-clock-trial:
 callisto_mlg-clock-trial:
 	$(call clock_trial,callisto_mlg)
 
+# SCAN SHIFT
+# A pseudo-random stream through every chain of the stitched netlists, the
+# partition's inside the top's. SHIFT_STAGE picks the database. The broken
+# run moves one SI back onto its D net and must fail.
+SHIFT_STAGE ?= 3_place
+
+.PHONY: scan-shift scan-shift-broken
+scan-shift:
+	python3 tests/scan/shift.py --level lane_rx $(call results,lane_rx)/$(SHIFT_STAGE).odb
+	python3 tests/scan/shift.py --level callisto_mlg $(call results,callisto_mlg)/$(SHIFT_STAGE).odb \
+	  --partition $(call results,lane_rx)/$(SHIFT_STAGE).odb
+
+scan-shift-broken:
+	! python3 tests/scan/shift.py --level lane_rx $(call results,lane_rx)/$(SHIFT_STAGE).odb --break-si \
+	  --work build/scan/lane_rx_broken
+
 # FLOORPLAN CHECK
 CHECK_LEVELS ?= lane_rx callisto_mlg
 
@@ -129,3 +179,63 @@ check-floorplan:
 	for level in $(CHECK_LEVELS); do \
 	  python3 scripts/check_floorplan.py --level $$level build/$$level/placed.odb || exit 1; \
 	done
+
+# HAND-OFF VIEWS
+# Each level's views for integration, from its routed database: GDS, LEF,
+# Liberty for each corner (written one corner a session), the netlist, SPEF,
+# the SDC of both modes and the pin order.
+HANDOFF = build/handoff
+LEVELS = lane_rx callisto_mlg
+
+handoff_level = \
+  $(MAKE) VIEW_SOURCE=6_final $(1)-views && \
+  PIN_SOURCE=6_final PIN_FILE=$(CURDIR)/build/$(1)/views/$(1)_pins.csv \
+    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_pin_order.tcl RUN_LOG_NAME_STEM=pin_order && \
+  mkdir -p $(HANDOFF)/$(1) && \
+  cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+  cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+  cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
+  cp build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib \
+    build/$(1)/views/$(1)_typical.lib build/$(1)/views/$(1)_pins.csv $(HANDOFF)/$(1)/ && \
+  cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+
+.PHONY: handoff
+handoff:
+	$(call handoff_level,lane_rx)
+	$(call handoff_level,callisto_mlg)
+
+# SIGN-OFF
+# Every level from the RTL to GDS, then signoff on each level in every mode
+# and the project's own checks on the routed levels. Both signoff runs and
+# every check run, whatever the first ones give, and the target fails at the
+# end if any of them failed. It takes hours and runs outside CI.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff implement own-checks
+implement:
+	$(MAKE) lane_rx-synth
+	$(MAKE) lane_rx-place
+	$(MAKE) lane_rx-route
+	$(MAKE) VIEW_SOURCE=6_final lane_rx-views
+	$(MAKE) callisto_mlg-synth
+	$(MAKE) callisto_mlg-place
+	$(MAKE) callisto_mlg-route
+
+# The project's own checks on the routed levels: scan shift through every
+# chain and the four-state reset simulation of the routed netlists.
+own-checks:
+	status=0; \
+	$(MAKE) scan-shift SHIFT_STAGE=6_final || status=1; \
+	$(reset_sim) $(call results,callisto_mlg)/6_final.v $(call results,lane_rx)/6_final.v \
+	  --out build/reset_sim/final || status=1; \
+	$(reset_sim) --lanes-off $(call results,callisto_mlg)/6_final.v $(call results,lane_rx)/6_final.v \
+	  --out build/reset_sim/final_lanes_off || status=1; \
+	exit $$status
+
+signoff: implement
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

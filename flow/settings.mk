@@ -35,6 +35,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# SCAN CHAINS
+# Stitched by location once the cells are legal, so that the placed database
+# already holds the chains that the floorplan check reads.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
 # CLOCK TREE
 # Port budgets count from the built tree, so the SDC is read again after CTS
 # and timing is repaired there, not inside the tree step.

@@ -68,7 +68,7 @@ model = ["tb/models/fakeram7_256x34.v"]
 
 [[macro]]
 name = "lane_rx"
-lef = "build/lane_rx/results/asap7/lane_rx/base/lane_rx.lef"
+lef = "build/lane_rx/views/lane_rx.lef"
 gds = "build/lane_rx/results/asap7/lane_rx/base/6_final.gds"
 lib = { slow = "build/lane_rx/views/lane_rx_slow.lib", fast = "build/lane_rx/views/lane_rx_fast.lib", typical = "build/lane_rx/views/lane_rx_typical.lib" }
 

@@ -24,11 +24,16 @@ export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 # MACROS
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
-                         $(LANE_RX_VIEWS)/results/asap7/lane_rx/base/lane_rx.lef
+                         $(LANE_RX_VIEWS)/views/lane_rx.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_RX_VIEWS)/views/lane_rx_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_RX_VIEWS)/views/lane_rx_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_RX_VIEWS)/views/lane_rx_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_RX_VIEWS)/views/lane_rx_typical.lib
+
+# The partitions' layout comes from their own GDS. fakeram7_256x34 has no
+# layout in the platform, so the merge leaves its outline empty.
+export ADDITIONAL_GDS = $(LANE_RX_VIEWS)/results/asap7/lane_rx/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram7_.*
 
 # FLOORPLAN
 # Width: four 79.2 um partitions, three channels of 10 um and a 12 um margin
@@ -43,6 +48,12 @@ export IO_CONSTRAINTS = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+
+# CLOCK TREE
+# The core_clk trunk is placed by script and the tree builder works below
+# its taps. The SRAM clock pins are joined to their leaf nets afterwards.
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

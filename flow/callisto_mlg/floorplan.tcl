@@ -138,4 +138,5 @@ place_pin -pin_name core_clk -layer M4 -location [list 0 $trunk] -pin_size {0.28
   -force_to_die_boundary
 set_io_pin_constraint -region left:* -pin_names [ports_matching core_rst_n axi_* ctl_phase]
 set_io_pin_constraint -region top:* -pin_names [ports_matching host_*]
-set_io_pin_constraint -region right:* -pin_names [ports_matching test_mode scan_*]
+set_io_pin_constraint -region right:[format %.2f $row_north]-[format %.2f [expr { $row_north + 30.0 }]] \
+  -pin_names [ports_matching test_mode scan_*]

@@ -1,0 +1,196 @@
+# core_clk is carried from its west pin along the trunk band by a placed
+# BUFx12 trunk: repeaters to the middle of the die, then three levels of a
+# balanced binary tree to eight taps. Each tap drives the ordinary sinks of its
+# eighth of the die, and the tree builder only builds below the taps, the
+# clock gates and the clock mux. Sinks that carry a delay of their own (the
+# partitions' core_clk pins, the clock gates and the ctl_clk divider and mux)
+# are fed from the net ahead of the taps, one stage early.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set core [$block getCoreArea]
+set core_west [expr { [$core xMin] / double($dbu) }]
+set core_east [expr { [$core xMax] / double($dbu) }]
+
+set clock_net [$block findNet core_clk]
+set clock_port [$block findBTerm core_clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set trunk_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu }]
+
+proc trunk_buffer { name x y input_net } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $::trunk_buffer_master $name]
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+set ::trunk_buffer_master $buffer_master
+
+# SINKS
+# Every load of the pin net is sorted before the net is split.
+set partition_pins {}
+set early_pins {}
+set sram_pins {}
+set leaf_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if { $master == "lane_rx" } {
+    lappend partition_pins $iterm
+  } elseif { $master == "fakeram7_256x34" } {
+    lappend sram_pins $iterm
+  } elseif { [string match ICG* $master] } {
+    lappend early_pins $iterm
+  } elseif { [string match "*ctl_mux*" [$inst getName]] || [string match "*ctl_divider*" [$inst getName]] } {
+    lappend early_pins $iterm
+  } elseif { [string match SDF* $master] && $pin == "CLK" } {
+    lappend leaf_pins $iterm
+  } else {
+    utl::error FLW 831 "clock_tree: core_clk load [$inst getName]/$pin ($master) is of no known kind"
+  }
+}
+if { [llength $partition_pins] != 4 || [llength $sram_pins] != 20 } {
+  utl::error FLW 832 "clock_tree: expected 4 partition and 20 SRAM clock pins, found\
+    [llength $partition_pins] and [llength $sram_pins]"
+}
+foreach iterm [concat $partition_pins $early_pins $sram_pins $leaf_pins] {
+  $iterm disconnect
+}
+
+# The SRAM clock pins go back on their wrappers' leaf nets once the tree is
+# built (POST_CTS_TCL). On the pin net they would get a macro tree of their
+# own, clocked well ahead of the registers around them.
+set ::sram_clock_pins {}
+foreach iterm $sram_pins {
+  lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
+# TRUNK
+# Repeaters at equal steps of at most 60 um from the pin to the middle of
+# the die.
+set middle [expr { ($core_west + $core_east) / 2.0 }]
+set span [expr { $core_east - $core_west }]
+set start [expr { $core_west + 1.0 }]
+set steps [expr { int(ceil(($middle - $start) / 60.0)) }]
+set net $clock_net
+for { set index 0 } { $index <= $steps } { incr index } {
+  set x [expr { $start + $index * ($middle - $start) / $steps }]
+  set net [trunk_buffer clock_trunk_$index $x $trunk_y $net]
+}
+
+# Three balanced levels, at a quarter, an eighth and a sixteenth of the span
+# from each parent.
+set level_nets [list [list $middle $net]]
+set level 0
+foreach fraction {0.25 0.125 0.0625} {
+  incr level
+  set next {}
+  foreach entry $level_nets {
+    lassign $entry x parent
+    foreach side {-1 1} {
+      set child_x [expr { $x + $side * $fraction * $span }]
+      set name clock_branch_${level}_[llength $next]
+      lappend next [list $child_x [trunk_buffer $name $child_x $trunk_y $parent]]
+    }
+  }
+  set level_nets $next
+}
+
+# TAPS
+# Each eighth of the die gets one tap buffer on its branch net.
+set tap_nets {}
+set tap_positions {}
+foreach entry $level_nets {
+  lassign $entry x branch_net
+  lappend tap_nets [trunk_buffer clock_tap_[llength $tap_nets] $x $trunk_y $branch_net]
+  lappend tap_positions $x
+}
+
+proc nearest_entry { x positions } {
+  set best 0
+  set best_distance 1e9
+  set index 0
+  foreach position $positions {
+    set distance [expr { abs($position - $x) }]
+    if { $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc pin_x { iterm } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  return [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+}
+
+foreach iterm $leaf_pins {
+  set tap [nearest_entry [pin_x $iterm] $tap_positions]
+  $iterm connect [lindex $tap_nets $tap]
+}
+
+# EARLY SINKS
+# Clock gates and the ctl_clk divider and mux take the branch net ahead of
+# their tap, which absorbs the gate or the mux. Each partition pin gets a
+# buffer of its own next to it on that branch net, so the partition's own
+# insertion runs in parallel with the top's leaf tree.
+foreach iterm $early_pins {
+  set tap [nearest_entry [pin_x $iterm] $tap_positions]
+  $iterm connect [lindex [lindex $level_nets $tap] 1]
+}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set tap [nearest_entry $x $tap_positions]
+  set name clock_[$inst getName]
+  set net [trunk_buffer $name $x $trunk_y [lindex [lindex $level_nets $tap] 1]]
+  $iterm connect $net
+}
+
+# TREE BUILDER
+# Only the taps, the gated clocks and ctl_clk get trees. Their nets are found
+# from the loads of the clock gates and the mux output.
+set tree_nets {}
+foreach net $tap_nets {
+  lappend tree_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match ICG* $master] } {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ctl_net [$block findNet ctl_clk]
+if { $ctl_net == "NULL" } {
+  foreach inst [$block getInsts] {
+    if { [string match "*ctl_mux*" [$inst getName]] && [string match AO22* [[$inst getMaster] getName]] } {
+      set ctl_net [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if { $ctl_net == "NULL" } {
+  utl::error FLW 833 "clock_tree: the ctl_clk mux output was not found"
+}
+lappend tree_nets [$ctl_net getName]
+
+global_connect
+
+# The net names go to the tree builder as one plain string, since it splits
+# the argument on spaces and a Tcl list would brace the escaped names.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
+utl::info FLW 834 "clock_tree: [llength $tap_nets] taps, [llength $early_pins] early sinks,\
+  [llength $partition_pins] partition pins, [llength $leaf_pins] leaf sinks,\
+  [llength $tree_nets] nets for the tree builder"
