@@ -357,6 +357,57 @@ dict for { bit chain } $chains {
   }
 }
 
+# PORT BUFFERS
+# Each scan port gets a buffer of its own, as the flow gives every other port
+# in global placement, before the chains existed. A scan_in buffer stands
+# beside its pin. A scan_out buffer stands beside the last flop, so that the
+# wire to the pin loads the buffer and not the flop's functional output.
+proc scan_port_buffer { block box name } {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set port_buffers 0
+dict for { bit chain } $chains {
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set port_net [$scan_in getNet]
+  set loads [$port_net getITerms]
+  if { [llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] == "SI" } {
+    set buffer [scan_port_buffer $block [[lindex [$scan_in getBPins] 0] getBBox] scan_in_buffer_$bit]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$bit]
+    set first [lindex $loads 0]
+    $first disconnect
+    $first connect $buffered
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
+    incr port_buffers
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  set chain_net [$scan_out getNet]
+  set driver [scan_driver $chain_net]
+  if { $driver != "NULL" && [[$driver getMTerm] getName] == "QN" } {
+    set buffer [scan_port_buffer $block [[$driver getInst] getBBox] scan_out_buffer_$bit]
+    set buffered [odb::dbNet_create $block scan_out_buffered_$bit]
+    $scan_out disconnect
+    $scan_out connect $buffered
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $buffered
+    incr port_buffers
+  }
+}
+if { $port_buffers > 0 } {
+  global_connect
+  detailed_placement
+}
+utl::info FLW 874 "scan_stitch: $port_buffers scan port buffers added"
+
 # BUFFERS LEFT WITHOUT LOADS
 # Placement repair splits large D nets into buffer trees, and a branch may
 # have fed SI pins only.
