@@ -17,6 +17,11 @@ module stream_queue #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int INDEX_BITS = $clog2(DEPTH);
 
+  // Read and write indices wrap by overflow, which needs a power-of-two depth.
+  if (DEPTH != 2 ** INDEX_BITS) begin : g_depth_check
+    $error("stream_queue: DEPTH %0d is not a power of two", DEPTH);
+  end
+
   logic [DEPTH-1:0][WIDTH-1:0] entry_q;
   logic [COUNT_BITS-1:0]       count_q;
   logic [INDEX_BITS-1:0]       read_q;
@@ -37,7 +42,7 @@ module stream_queue #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (count_q > COUNT_BITS'(slot)) begin
-        head_data[slot] = entry_q[INDEX_BITS'((int'(read_q) + slot) % DEPTH)];
+        head_data[slot] = entry_q[INDEX_BITS'(read_q + INDEX_BITS'(slot))];
         head_valid[slot] = 1'b1;
       end else begin
         head_data[slot] = in_data[slot - int'(count_q)];
@@ -62,7 +67,7 @@ module stream_queue #(
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (in_valid[slot] && (2'(slot) >= arrivals_popped)) begin
-        entry_q[INDEX_BITS'((int'(write_q) + slot - int'(arrivals_popped)) % DEPTH)] <= in_data[slot];
+        entry_q[INDEX_BITS'(write_q + INDEX_BITS'(slot) - INDEX_BITS'(arrivals_popped))] <= in_data[slot];
       end
     end
   end
@@ -74,8 +79,8 @@ module stream_queue #(
       write_q <= '0;
     end else begin
       count_q <= count_q + COUNT_BITS'(arrival_count) - COUNT_BITS'(pop_count);
-      read_q <= INDEX_BITS'((int'(read_q) + int'(stored_popped)) % DEPTH);
-      write_q <= INDEX_BITS'((int'(write_q) + int'(arrival_count) - int'(arrivals_popped)) % DEPTH);
+      read_q <= INDEX_BITS'(read_q + INDEX_BITS'(stored_popped));
+      write_q <= INDEX_BITS'(write_q + INDEX_BITS'(arrival_count) - INDEX_BITS'(arrivals_popped));
     end
   end
 
