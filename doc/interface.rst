@@ -444,8 +444,9 @@ edge that samples the last bit of that block on ``rx_data``.
 The lock rules that decide when a lane carries traffic are these:
 
 - Block lock is gained after 64 consecutive valid sync headers. While locked,
-  16 invalid headers within a window of 64 lose it (IEEE Std 802.3,
-  Clause 49.2.13). While hunting, each slip moves the block boundary by one
+  16 invalid headers within one window of 64 headers lose it (IEEE Std
+  802.3, Clause 49.2.13). Windows follow one another without overlap, so 16
+  invalid headers that straddle two windows keep lock. While hunting, each slip moves the block boundary by one
   bit.
 - Marker lock hunts for a valid MLG marker and locks when the block exactly S
   blocks later is a valid marker of the same lane number. While locked, every

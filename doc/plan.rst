@@ -484,9 +484,14 @@ RTL. Its runs are:
 ==============  ==============================================================
 Run             Checks
 ==============  ==============================================================
-``workload``    all lanes at +100 ppm, 600 ns of skew, spacing 512, throughput
+``workload``    all lanes at +100 ppm, 600 ns of skew, spacing 512, throughput,
+                then the partition's own rules: block lock after 64 valid
+                headers and its loss, slips, marker recognition near misses,
+                15 invalid headers that keep lock, BIP3 counts, a spacing
+                change, and FIFO flushes at core and rx resets
 ``inphase``     SerDes in phase with zero skew, throughput
-``mode40g``     both octets in 40G, markers, BIP, idle count, a mode change
+``mode40g``     both octets in 40G, two regenerated marker rows per host lane
+                with their content, spacing and BIP, idle count, a mode change
 ``resets``      each reset alone in mid-traffic and an access right after
 ``gated``       disabled lanes and host lanes through resets and re-enable
 ``bip``         BIP error counts and their clear
@@ -494,7 +499,8 @@ Run             Checks
 ``skew``        one lane beyond the deskew depth
 ``stall``       credit stalls, write-through order, overflow
 ``latency``     the bound at the pins in 10G and 40G
-``regs``        every register, strobes, errors and same-cycle collisions
+``regs``        every register, strobes, errors and same-cycle collisions,
+                ``ctl_phase`` low in shift mode
 ``vectors``     a case from the reference model in tests/cases/
 ==============  ==============================================================
 

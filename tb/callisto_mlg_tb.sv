@@ -20,6 +20,34 @@ package callisto_mlg_tb_pkg;
   localparam int LEAD_IN_ROWS = 320;
   localparam int AM40_LANE_SPACING = 16384;
 
+  // Marker recognition script: near-miss markers, and a valid pair closer than a spacing
+  localparam int NEAR_MARKERS = 140;
+  localparam int PAIR_FIRST = 150;
+  localparam int PAIR_GAP = 37;
+
+  // 40GBASE-R marker bytes M0, M1, M2 of PCS lanes 0 to 3 (IEEE Std 802.3 Table 82-3)
+  localparam logic [7:0] AM40_BYTES [4][3] = '{
+    '{8'h90, 8'h76, 8'h47},
+    '{8'hF0, 8'hC4, 8'hE6},
+    '{8'hC5, 8'h65, 8'h9B},
+    '{8'hA2, 8'h79, 8'h3D}};
+
+  // BIP3 over one more block (IEEE Std 802.3 Table 82-4). The regenerated
+  // 40GBASE-R markers are checked with this and the table above, not with the
+  // design's package, so that a wrong constant there cannot hide.
+  function automatic logic [7:0] bip3_step(logic [7:0] bip, logic [65:0] blk);
+    logic [7:0] next;
+    next = bip;
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 8; j++) begin
+        next[k] ^= blk[2 + k + 8 * j];
+      end
+    end
+    next[3] ^= blk[0];
+    next[4] ^= blk[1];
+    return next;
+  endfunction
+
   // Ring sizes. Every buffer of the bench is a fixed array with a head and a
   // count, because queues in class members lose entries under Verilator 5.046.
   localparam int LANE_RING = 512;     // blocks per flat lane, skew plus filler
@@ -86,6 +114,18 @@ package callisto_mlg_tb_pkg;
     int     lane_bip_flip [20];     // markers still to send with a wrong BIP
     int     lane_wrong_marker [20]; // markers still to send with the partner lane's number
     logic [7:0] tx_bip [20];        // per logical lane
+
+    // Rows that every lane sends altered, set by the partition checks
+    int     alternate_from = -1;    // alternating bits, a valid header at every offset
+    int     alternate_to = -1;
+    int     suppress_from = -1;     // MLG markers sent as data
+    int     suppress_to = -1;
+    int     script_start = -1;      // near-miss markers, then the same one spacing later
+    int     script_period = 0;
+    int     bad_from [2] = '{-1, -1};
+    int     bad_to [2] = '{-1, -1};
+    logic [1:0] header_flips [20];  // header bits sent inverted since the last marker
+    int     bip_expected [20];
     int     next_row;
     bit     record_timing = 1'b0;
     real    row_end [20][ROW_RING];  // sampling time of the last bit of a row, per flat lane
@@ -282,10 +322,88 @@ package callisto_mlg_tb_pkg;
         lane_head[flat]++;
         lane_last_row[flat] = lane_row[flat];
       end
+      if (lane_row[flat] >= 0) begin
+        alter_block(flat);
+      end
       if (lane_header_bad[flat]) begin
         lane_block[flat][1:0] = 2'b00;
       end
       lane_bit[flat] = 0;
+    endfunction
+
+    // MARKER RECOGNITION SCRIPT
+    // Seven blocks per logical lane that are not its marker: a data header, one
+    // complement byte wrong, or one of M0 to M2 changed along with its complement.
+    function block_t near_marker(int index);
+      block_t blk;
+      block_t trial;
+      int lane;
+      int kind;
+      lane = index / 7;
+      kind = index % 7;
+      blk = marker_block(MLG_M0[lane], MLG_M1[lane], MLG_M2[lane], 8'(index * 29));
+      case (kind)
+        0: blk[1:0] = SYNC_DATA;
+        1: blk[34] = ~blk[34];
+        2: blk[42] = ~blk[42];
+        3: blk[50] = ~blk[50];
+        default: begin
+          for (int b = 0; b < 8; b++) begin
+            trial = blk;
+            trial[2 + 8 * (kind - 4) + b] = ~trial[2 + 8 * (kind - 4) + b];
+            trial[34 + 8 * (kind - 4) + b] = ~trial[34 + 8 * (kind - 4) + b];
+            if (marker_lane(trial) < 6'h20) return trial;
+          end
+          fail($sformatf("no near-miss marker of kind %0d for lane %0d", kind, lane));
+        end
+      endcase
+      return blk;
+    endfunction
+
+    // The valid pair is the lane's own marker twice, PAIR_GAP blocks apart.
+    function bit script_block(int flat, int row, output block_t blk);
+      int offset;
+      int own;
+      offset = row - script_start;
+      own = flat_to_logical[flat];
+      if (script_start < 0 || offset < 0) return 1'b0;
+      if (offset < NEAR_MARKERS) begin
+        blk = near_marker(offset);
+      end else if (offset == PAIR_FIRST || offset == PAIR_FIRST + PAIR_GAP) begin
+        blk = marker_block(MLG_M0[own], MLG_M1[own], MLG_M2[own], 8'h00);
+      end else if (offset >= script_period && offset < script_period + NEAR_MARKERS) begin
+        blk = near_marker(offset - script_period);
+      end else begin
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function void alter_block(int flat);
+      block_t blk;
+      block_t scripted;
+      bit is_marker;
+      int row;
+      row = lane_row[flat];
+      blk = lane_block[flat];
+      is_marker = marker_lane(blk) >= 6'h20;
+      if (row >= alternate_from && row < alternate_to) begin
+        blk = {33{2'b10}};
+      end else if (script_block(flat, row, scripted)) begin
+        blk = scripted;
+      end else if (is_marker && row >= suppress_from && row < suppress_to) begin
+        blk = {random32(), random32(), SYNC_DATA};
+      end else if (is_marker) begin
+        if (header_flips[flat] != 2'b00) bip_expected[flat]++;
+        header_flips[flat] = 2'b00;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (row >= bad_from[k] && row < bad_to[k]) begin
+          header_flips[flat] ^= blk[1:0];
+          blk[1:0] = 2'b00;
+        end
+      end
+      lane_block[flat] = blk;
     endfunction
 
     // Sixteen bits of each of the partition's five lanes, bit-interleaved.
@@ -653,12 +771,13 @@ package callisto_mlg_tb_pkg;
       return {result[63:0], blk[1:0]};
     endfunction
 
-    // {valid, lane} of a 40GBASE-R marker
+    // {valid, lane} of a 40GBASE-R marker. As with MLG markers, the BIP bytes
+    // play no part in recognition.
     function logic [2:0] am40_lane(block_t blk);
       for (int i = 0; i < 4; i++) begin
-        if (blk[1:0] == SYNC_CONTROL && blk[9:2] == AM40_M0[i] && blk[17:10] == AM40_M1[i]
-            && blk[25:18] == AM40_M2[i] && blk[41:34] == ~AM40_M0[i] && blk[49:42] == ~AM40_M1[i]
-            && blk[57:50] == ~AM40_M2[i] && blk[65:58] == ~blk[33:26]) begin
+        if (blk[1:0] == SYNC_CONTROL && blk[9:2] == AM40_BYTES[i][0] && blk[17:10] == AM40_BYTES[i][1]
+            && blk[25:18] == AM40_BYTES[i][2] && blk[41:34] == ~AM40_BYTES[i][0]
+            && blk[49:42] == ~AM40_BYTES[i][1] && blk[57:50] == ~AM40_BYTES[i][2]) begin
           return {1'b1, 2'(i)};
         end
       end
@@ -695,6 +814,9 @@ package callisto_mlg_tb_pkg;
         if (turn == 3) begin
           rx40_aligned[m] = 1'b1;
         end
+        if (blk[65:58] != ~blk[33:26]) begin
+          fail($sformatf("host lane %0d: 40GBASE-R marker %h with ~BIP3 not the complement of BIP3", h, blk));
+        end
         if (rx40_bip_valid[h]) begin
           rx40_bip_checked[h]++;
           if (blk[33:26] != rx40_bip[h]) begin
@@ -705,7 +827,7 @@ package callisto_mlg_tb_pkg;
           end
         end
         rx40_bip_valid[h] = 1'b1;
-        rx40_bip[h] = bip_step(8'h00, blk);
+        rx40_bip[h] = bip3_step(8'h00, blk);
         rx40_since_marker[h] = 1;
         chk_seg_regen[4 * m]++;
         return;
@@ -718,7 +840,10 @@ package callisto_mlg_tb_pkg;
         fail($sformatf("host lane %0d: 40G block %h before the first marker row", h, blk));
         rx40_aligned[m] = 1'b1;
       end
-      rx40_bip[h] = bip_step(rx40_bip[h], blk);
+      if (rx40_bip_valid[h] && rx40_since_marker[h] == AM40_LANE_SPACING) begin
+        fail($sformatf("host lane %0d: no 40GBASE-R marker %0d blocks after the last", h, AM40_LANE_SPACING));
+      end
+      rx40_bip[h] = bip3_step(rx40_bip[h], blk);
       rx40_since_marker[h]++;
       if (marker_lane(blk) >= 6'h20) begin
         fail($sformatf("host lane %0d: MLG marker delivered", h));
@@ -928,6 +1053,8 @@ package callisto_mlg_tb_pkg;
         lane_skip[f] = 0;
         lane_bip_flip[f] = 0;
         lane_wrong_marker[f] = 0;
+        header_flips[f] = 2'b00;
+        bip_expected[f] = 0;
         lane_last_row[f] = -1;
         lane_head[f] = 0;
         lane_count[f] = 0;
@@ -1549,7 +1676,7 @@ module callisto_mlg_tb;
       bench.random_skews(3094);
       bench.random_phases();
     end
-    start_watchdog(40000.0);
+    start_watchdog(in_phase ? 40000.0 : 100000.0);
     start_bench();
     bring_up(8, 0, 32'hFFFFF);
     wait_started(10'h3FF, 20000.0, "start");
@@ -1572,18 +1699,200 @@ module callisto_mlg_tb;
     check_lane_map("steady");
     for (int f = 0; f < 20; f++) no_errors[f] = 0;
     check_bip_counts(no_errors, "steady");
+
+    // The lane partition's own rules, after the figure.
+    if (!in_phase) begin
+      core_reset_on_marker(2, -2, "core reset as a marker arrives");
+      core_reset_on_marker(2, 4, "core reset just after a marker");
+      lane_recovery();
+      header_bursts();
+    end
+  endtask
+
+  // LANE PARTITION (workload)
+  // A core reset drops every block that reached a lane before it ended, so a
+  // lane maps a logical lane again only once a marker row has reached it since
+  // the release. The reset is placed against a marker row on one flat lane.
+  task automatic core_reset_on_marker(input int flat, input int offset, input string what);
+    int spacing;
+    int release_row [20];
+    logic [31:0] data;
+    spacing = bench.spacing_blocks;
+    while (bench.lane_last_row[flat] % spacing != (offset + spacing) % spacing) wait_cycles(1);
+    pulse_core_reset(150);
+    for (int f = 0; f < 20; f++) release_row[f] = bench.lane_last_row[f];
+    #(150.0);
+    for (int f = 0; f < 20; f++) begin
+      reg_read(REG_LANE_MAP + 12'(4 * f), data);
+      if (data !== 32'h0 && bench.lane_last_row[f] / spacing == (release_row[f] - 3) / spacing) begin
+        bench.fail($sformatf("%s: flat lane %0d maps %h with no marker since the reset", what, f, data));
+      end
+    end
+  endtask
+
+  // Every lane through a spacing change, its rx reset and a fresh lock. Until
+  // the lanes lock again they receive altered rows: alternating bits, which
+  // give a valid header at every boundary, then data without markers, and a
+  // script of near-miss markers with a valid pair closer than one spacing.
+  task automatic lane_recovery();
+    int jumps [10];
+    logic [9:0] live;
+    logic [31:0] data;
+    int start_row;
+    int script_end;
+    real block_ns;
+    real released;
+    real deadline;
+    block_ns = bench.rx_period * 66.0 / 16.0;
+    live = bench.live_slots();
+    bench.open_gap(live, '1);
+
+    // A new spacing drops marker lock on every lane and leaves block lock.
+    reg_write(REG_SPACING, 32'd4);
+    bench.spacing_blocks = 256;
+    #(100.0);
+    expect_reg(REG_MARKER_LOCK, 32'h0, "spacing changed");
+    expect_reg(REG_BLOCK_LOCK, 32'hFFFFF, "spacing changed");
+
+    // Rx resets, released once every lane is in the alternating rows
+    start_row = bench.max_row_of('1) + 3;
+    bench.alternate_from = start_row;
+    bench.alternate_to = start_row + 170;
+    bench.suppress_from = start_row;
+    bench.suppress_to = 32'h7fff_ffff;
+    bench.snapshot_jumps(jumps);
+    rx_rst_n = '0;
+    #(8.0 * bench.rx_period);
+    while (bench.min_row_of('1) < start_row + 2) wait_cycles(4);
+    rx_rst_n = '1;
+    released = $realtime;
+    bench.open_gap(live, '1);
+    reg_read(REG_BLOCK_LOCK, data);
+    if (data[19:0] != 0) bench.fail($sformatf("block lock %h right after the rx resets", data[19:0]));
+
+    // Block lock takes 64 valid headers, even with no invalid one to slip on.
+    while ($realtime < released + 60.0 * block_ns) begin
+      reg_read(REG_BLOCK_LOCK, data);
+      if (data[19:0] != 0) begin
+        bench.fail($sformatf("block lock %h %0.0f ns after the rx resets, before 64 headers", data[19:0],
+                             $realtime - released));
+        break;
+      end
+    end
+    if ($realtime < released + 64.0 * block_ns + 300.0) #(released + 64.0 * block_ns + 300.0 - $realtime);
+    expect_reg(REG_BLOCK_LOCK, 32'hFFFFF, "64 valid headers after the rx resets");
+
+    // Back to the sent boundary. A lane on another one sees invalid headers,
+    // loses block lock and slips until it finds the sent one.
+    while (bench.min_row_of('1) < start_row + 170 + 160) wait_cycles(20);
+    deadline = $realtime + 15000.0;
+    forever begin
+      reg_read(REG_BLOCK_LOCK, data);
+      if (data[19:0] == 20'hFFFFF) break;
+      if ($realtime > deadline) begin
+        bench.fail($sformatf("block lock %h after the alternating rows", data[19:0]));
+        break;
+      end
+      #(200.0);
+    end
+
+    // Near-miss markers repeat one spacing later, and a valid pair is 37
+    // blocks apart. None of it may give marker lock.
+    bench.script_period = bench.spacing_blocks;
+    bench.script_start = bench.max_row_of('1) + 4;
+    script_end = bench.script_start + bench.script_period + NEAR_MARKERS;
+    bench.suppress_to = script_end + 16;
+    bench.note($sformatf("near-miss markers from row %0d, lanes hunting since row %0d", bench.script_start, start_row));
+    while (bench.min_row_of('1) < script_end + 8) begin
+      reg_read(REG_MARKER_LOCK, data);
+      if (data[19:0] != 0) begin
+        bench.fail($sformatf("marker lock %h from near-miss markers or a pair not one spacing apart", data[19:0]));
+        break;
+      end
+      #(100.0);
+    end
+    expect_reg(REG_BLOCK_LOCK, 32'hFFFFF, "near-miss markers");
+
+    // Markers again: every lane relocks at the new spacing and every stream restarts.
+    wait_restart(live, jumps, 20000.0, "relock at spacing 256");
+    bench.close_gap(live);
+    check_flowing(live, 800.0, "relock at spacing 256");
+    reg_write(REG_ALIGN_LOSS, 32'h3FF);
+    check_steady_status(32'h3FF, "relock at spacing 256");
+    check_lane_map("relock at spacing 256");
+  endtask
+
+  // Fifteen invalid headers keep block lock, which takes sixteen in a window
+  // of 64 to lose. Bursts 96 blocks apart put one of them wholly inside a
+  // window at any window phase. The inverted header bits show in the BIP of
+  // the next marker, and the streams run on.
+  task automatic header_bursts();
+    logic [9:0] live;
+    int marker;
+    int first;
+    live = bench.live_slots();
+    marker = ((bench.max_row_of('1) + 8) / bench.spacing_blocks + 1) * bench.spacing_blocks;
+    first = marker + 64;
+    for (int f = 0; f < 20; f++) begin
+      bench.header_flips[f] = 2'b00;
+      bench.bip_expected[f] = 0;
+    end
+    bench.bad_from[0] = first;
+    bench.bad_to[0] = first + 15;
+    bench.bad_from[1] = first + 96;
+    bench.bad_to[1] = first + 111;
+    for (int s = 0; s < 10; s++) if (live[s]) bench.chk_line_errors[s] = 1'b1;
+    while (bench.min_row_of('1) < first + 119) wait_cycles(20);
+    expect_reg(REG_BLOCK_LOCK, 32'hFFFFF, "bursts of 15 invalid headers");
+    expect_reg(REG_MARKER_LOCK, 32'hFFFFF, "bursts of 15 invalid headers");
+    while (bench.min_row_of('1) < marker + bench.spacing_blocks + 4) wait_cycles(20);
+    wait_cycles(20);
+    bench.note($sformatf("invalid headers on rows %0d and %0d, BIP errors expected on %0d lanes", first, first + 96,
+                         bench.bip_expected.sum()));
+    check_bip_counts(bench.bip_expected, "after invalid headers");
+    bench.close_gap(live);
+    check_flowing(live, 500.0, "after invalid headers");
+    check_steady_status(32'h3FF, "after invalid headers");
   endtask
 
   // 40G MODE
+  // Waits until every host lane of the given octets has checked the given
+  // number of regenerated markers against the BIP of the blocks before them.
+  task automatic wait_am40_checked(input logic [1:0] octets, input int rows, input real timeout_ns,
+                                   input string what);
+    real deadline;
+    bit done;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      done = 1'b1;
+      for (int h = 0; h < 8; h++) begin
+        if (octets[h / 4] && bench.rx40_bip_checked[h] < rows) done = 1'b0;
+      end
+      if (done) break;
+      if ($realtime > deadline) begin
+        for (int h = 0; h < 8; h++) begin
+          if (octets[h / 4] && bench.rx40_bip_checked[h] < rows) begin
+            bench.fail($sformatf("%s: host lane %0d checked %0d of %0d markers in %0.0f ns", what, h,
+                                 bench.rx40_bip_checked[h], rows, timeout_ns));
+          end
+        end
+        break;
+      end
+      wait_cycles(200);
+    end
+    bench.note($sformatf("%s: %0d BIP-checked markers on every host lane of octets %b", what, rows, octets));
+  endtask
+
   task automatic run_mode40g();
     logic [9:0] live;
+    int no_errors [20];
     bench.spacing_blocks = 256;
     bench.shuffle_lanes();
     bench.random_skews(1500);
     bench.random_phases();
     bench.tx_octet_40g[0] = 1'b1;
     bench.tx_octet_40g[1] = 1'b1;
-    start_watchdog(45000.0);
+    start_watchdog(280000.0);
     start_bench();
     bring_up(4, 3, 32'hFFFFF);
     live = 10'b11_0001_0001;
@@ -1604,6 +1913,16 @@ module callisto_mlg_tb;
     expect_reg(REG_BUFFER_ERROR, 32'h0, "40G stall");
     expect_reg(REG_ALIGNED, 32'h311, "40G");
     expect_reg(REG_ALIGN_LOSS, 32'h0, "40G");
+
+    // Two regenerated marker rows past the start row on every host lane of
+    // both octets. A row comes every 16384 blocks of a host lane, about 105 us.
+    wait_am40_checked(2'b11, 2, 240000.0, "40G marker rows");
+    check_flowing(live, 800.0, "40G after two marker rows");
+    expect_reg(REG_ALIGNED, 32'h311, "40G marker rows");
+    expect_reg(REG_ALIGN_LOSS, 32'h0, "40G marker rows");
+    expect_reg(REG_BUFFER_ERROR, 32'h0, "40G marker rows");
+    for (int f = 0; f < 20; f++) no_errors[f] = 0;
+    check_bip_counts(no_errors, "40G marker rows");
 
     // Octet 1 back to 10G while octet 0 and lanes 8, 9 run on.
     switch_octet(1, 1'b0, 32'h1);
@@ -2346,6 +2665,14 @@ module callisto_mlg_tb;
     if (read_data !== 32'h3FF) bench.fail($sformatf("read in the cycle of the write returned %h", read_data));
     expect_reg(REG_HOST_ENABLE, 32'h3FE, "after the write");
     check_flowing(10'h3FE, 500.0, "end");
+
+    // Shift mode last, since no AXI access can follow once ctl_phase stays low.
+    test_mode = 1'b1;
+    wait_cycles(2);
+    repeat (8) begin
+      if (ctl_phase !== 1'b0) bench.fail("ctl_phase high in shift mode");
+      wait_cycles(1);
+    end
   endtask
 
   // VECTORS
