@@ -141,10 +141,10 @@ callisto_mlg-clean:
 	$(call orfs,callisto_mlg) clean_all
 
 # TRIAL CLOCK TREES
-# A tree on the placed level, without the repair steps, to measure insertion
-# against the plan's budget.
+# The tree step alone on the placed level, to measure insertion against the
+# plan's budget before routing.
 clock_trial = \
-  $(call orfs,$(1)) cts POST_CTS_TCL= && \
+  $(call orfs,$(1)) cts && \
   REPORT_ODB=$(CURDIR)/$(call results,$(1))/4_cts.odb REPORT_FILE=$(CURDIR)/build/$(1)/clock_report.txt \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks
 
@@ -222,7 +222,9 @@ implement:
 	$(MAKE) callisto_mlg-route
 
 # The project's own checks on the routed levels: scan shift through every
-# chain and the four-state reset simulation of the routed netlists.
+# chain, the four-state reset simulation of the routed netlists, and flat
+# timing, clock insertion and skew, the Gray-bus report, SLVT share,
+# utilization and channels (scripts/own_checks.py).
 own-checks:
 	status=0; \
 	$(MAKE) scan-shift SHIFT_STAGE=6_final || status=1; \
@@ -230,6 +232,9 @@ own-checks:
 	  --out build/reset_sim/final || status=1; \
 	$(reset_sim) --lanes-off $(call results,callisto_mlg)/6_final.v $(call results,lane_rx)/6_final.v \
 	  --out build/reset_sim/final_lanes_off || status=1; \
+	for level in $(LEVELS); do \
+	  python3 scripts/own_checks.py $$level --out build/own_checks || status=1; \
+	done; \
 	exit $$status
 
 signoff: implement

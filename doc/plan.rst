@@ -358,6 +358,66 @@ below it, a path of a few um plus the partition's tree. The ctl_clk tree is
 local to the west end. Its insertion counts from the core_clk pin through the
 divider and the mux.
 
+The tree as built (flow/callisto_mlg/clock_tree.tcl) follows this plan with
+a few simplifications:
+
+- The trunk is a chain of BUFx12 repeaters at equal steps of at most 60 um
+  from the west pin to the middle of the die, then three balanced levels of
+  BUFx12 at a quarter, an eighth and a sixteenth of the core width, which end
+  in eight taps on the trunk band.
+- Each tap drives the ordinary sinks nearest to it, and the tree builder
+  builds only below the taps, below the twenty clock gates and below the
+  ctl_clk mux.
+- The clock gates and the ctl_clk divider and mux take the branch net that
+  feeds their tap, one stage early. Each partition pin gets a BUFx12 of its
+  own on that net, so the partition's own tree runs in parallel with the
+  top's leaf tree.
+- The SRAM clock pins are taken off the pin net before the tree is built and
+  joined afterwards to the leaf net that clocks their wrapper's enable
+  register, which stands beside the macro's pins.
+- The trunk nets route on the clock layers (M4 to M7) with the router's
+  default rule. The planned double-width rule on M6 and M7 is not applied.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is an SDFH, swapped in after synthesis. SDFH has only QN, so a
+chain inverts at each stage. Once the cells are legal, scan_stitch.tcl puts
+every flop on the chain of its clock domain, in serpentine order over bands
+of the chain's area, and drives ``scan_out`` from the last flop in place of
+the RTL's tie. The stages of each synchronizer stay together in order, so a
+first stage is always followed by its own second stage and never ends a
+chain. Each scan port gets a BUFx4, and the placement repair then runs again
+on the new SI wires. No chain crosses a clock domain, so no lockup latch is
+needed.
+
+=========  ============  ==========  ======================
+Chain      Level         Domain      Flops
+=========  ============  ==========  ======================
+0          lane_rx       rx_clk      4,656
+1          lane_rx       core_clk    517
+2p, 2p+1   callisto_mlg  partition   through ``u_lane<p>``
+8          callisto_mlg  core_clk    7,874
+9          callisto_mlg  core_clk    7,873
+10         callisto_mlg  ctl_clk     97
+=========  ============  ==========  ======================
+
+The longest chain is a partition's rx_clk chain, 4,656 flops or 46.6 us at
+100 MHz, since the plan allows one chain per domain in a partition.
+tests/scan/shift.py shifts a pseudo-random stream through every chain of a
+stitched database and compares ``scan_out`` with the stream, delayed and
+inverted as the chain's length gives.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The partition's timing views are written from its routed database and SPEF,
+one corner a session (flow/scripts/write_views.tcl). Their SDC is the
+functional one without ``set_driving_cell``, whose delay would otherwise be
+counted into every arc, and without the 5% derate, which the top applies to
+the view's arcs. The scan controls stay at 0, so the views hold no arcs from
+``scan_in``. The chains inside a partition are timed in its own shift mode.
+
 Layers and power
 ~~~~~~~~~~~~~~~~
 

@@ -374,12 +374,16 @@ dict for {bus bits} $buses {
     set capture [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]]
     set starts [get_fanin -to $d -startpoints_only -flat]
     if { [llength $starts] != 1 || ![dict exists $late [get_full_name [lindex $starts 0]]] } {
-      lappend broken "bit $bit has [llength $starts] startpoints"
+      lappend broken "bit $bit is not launched by exactly one clocked register"
       continue
     }
     set launch [get_full_name [lindex $starts 0]]
     if { ![dict exists $late $capture] || ![dict exists $early $capture] } {
       lappend broken "bit $bit has an unclocked synchronizer"
+      continue
+    }
+    if { [dict keys [dict get $late $launch]] eq [dict keys [dict get $late $capture]] } {
+      lappend broken "bit $bit is launched and captured on one clock"
       continue
     }
     set arrival_late [worst_arrival $d max]

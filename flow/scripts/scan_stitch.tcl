@@ -402,10 +402,6 @@ dict for { bit chain } $chains {
     incr port_buffers
   }
 }
-if { $port_buffers > 0 } {
-  global_connect
-  detailed_placement
-}
 utl::info FLW 874 "scan_stitch: $port_buffers scan port buffers added"
 
 # BUFFERS LEFT WITHOUT LOADS
@@ -429,6 +425,15 @@ foreach net [lsort -unique $released] {
   }
 }
 utl::info FLW 873 "scan_stitch: $removed buffers that fed only SI pins removed"
+
+# REPAIR
+# The placement repair ran before the chains existed, so each QN now drives a
+# new SI wire that nothing has sized or buffered. The new and freed cells are
+# then legalized.
+global_connect
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
 
 # SUMMARY
 foreach bit [lsort -integer [dict keys $chains]] {
