@@ -571,6 +571,20 @@ simulation, flat timing across the hierarchy, insertion delay and skew, the
 SLVT share and the Gray-bus report. doc/design_review.rst maps each fault found
 in review to these tests.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d4e9e9e ("Stream queue indices wrap by overflow
+at a power-of-two depth"). Its last two changes came from sign-off and the
+own checks: the stream queue's index arithmetic, which Verilator's coverage
+build simulated wrongly as a function, and the octet mode register, which
+sampled CONTROL during core reset and stayed unknown in the four-state reset
+simulation of the RTL. At this commit the bench passes all twelve runs with
+99.2% of lines and 99.3% of branches covered, and mutants are caught at
+28 of 30 (16 of 20 in control logic) in the top and 26 of 30 (17 of 20) in
+lane_rx. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
+
 Deskew protocol models
 ----------------------
 

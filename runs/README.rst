@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties,
-from placement estimates unless the stage says otherwise. Hold is the worst
+from placement estimates unless the stage says otherwise. Runs that reached
+signoff give signoff's own figures, from extracted parasitics. Hold is the worst
 of both corners. Overflow and DRC count only from global and detailed
 routing on, so they read "-" before that.
 
@@ -14,6 +15,8 @@ r01  lane_rx       detailed placement  +0.220    0           +0.020    -        
 r02  callisto_mlg  detailed placement  -0.163    -448.7      -0.234    -         -    50,432 um2, 107,618 cells    r02_top_place.rst
 r03  callisto_mlg  synthesis, stopped  -         -           -         -         -    90,361 cells at synthesis    r04_top_place.rst
 r04  callisto_mlg  detailed placement  +0.0175   0           -0.235    -         -    47,571 um2, 88,733 cells     r04_top_place.rst
+r05  lane_rx       GDS, signoff        +0.157    0           +0.014    0         0    4,198 um2, 30,136 cells      r05_lane_rx_route.rst
+r06  lane_rx       GDS, signoff pass   +0.169    0           +0.018    0         0    4,196 um2, 30,130 cells      r06_lane_rx_signoff.rst
 ===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
