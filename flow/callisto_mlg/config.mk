@@ -55,6 +55,13 @@ export MACRO_ROWS_HALO_Y = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
+# GLOBAL ROUTE
+# Repair at global route took over 25 minutes on the first routed top (r07)
+# with about 600 setup endpoints failing after the tree, without converging.
+# It is skipped, and the remaining misses are left to an ECO on the routed
+# database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
