@@ -152,8 +152,8 @@ macros alone draw about 57 mA at 0.7 V.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout, for the top and for
-``lane_rx``:
+``make handoff`` collects these views in build/handoff/ for the top and for
+``lane_rx``, from each level's routed database:
 
 =====================  ======================================================
 View                   Contents
@@ -163,19 +163,33 @@ LEF                    abstract with pins and obstructions
 Liberty                one model per corner: slow (SS, 0.63 V, 100 C),
                        typical (TT, 0.7 V, 25 C), fast (FF, 0.77 V, 0 C)
 Netlist                final Verilog netlist
-SPEF                   extracted parasitics per corner
+SPEF                   extracted parasitics (one set of RC rules serves both
+                       corners)
 SDC                    constraints for ``func`` and ``shift``
-Pin orders             pin, edge, layer and position for each level
+Pin orders             pin, edge, layer and position for each level (CSV)
 Gray-bus report        spread and delay of every Gray pointer bus, both corners
+                       (``make own-checks``, build/own_checks)
 =====================  ======================================================
 
 The SRAM macro has a typical view only. Timing that involves it carries a 10%
 derate and is an estimate.
 
+Scan chains
+-----------
+
+The chains are stitched in the layout, so the RTL's ``scan_out`` bits read 0
+and the netlists of both levels carry the chains. ``scan_in[2p]`` and
+``scan_in[2p+1]`` enter partition ``u_lane<p>`` (4,656 flops on its rx_clk,
+517 on core_clk), ``scan_in[8]`` and ``scan_in[9]`` the top's two core_clk
+chains (7,874 and 7,873 flops) and ``scan_in[10]`` its ctl_clk chain (97
+flops). Every SDFH has only QN, so each stage inverts the data it passes.
+The chip's test controller must take the inversion of each chain from its
+length.
+
 Not yet delivered
 -----------------
 
-At this stage nothing is routed. None of the views above exists yet, no level
-has passed sign-off, and the Gray-bus report, the measured insertion delay and
-the IR drop figures will come from the routed top. The status of each open
-item is kept in signoff/pending and runs/.
+``lane_rx`` is routed and signed off, and its views are built (r06). The top
+is not yet signed off, so its views, its Gray-bus report over all 40 buses
+and its IR drop figures are not delivered. The status of each open item is
+kept in signoff/pending and runs/.
