@@ -199,9 +199,13 @@ handoff_level = \
     build/$(1)/views/$(1)_typical.lib build/$(1)/views/$(1)_pins.csv $(HANDOFF)/$(1)/ && \
   cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 
-.PHONY: handoff
-handoff:
+.PHONY: handoff lane_rx-handoff callisto_mlg-handoff
+handoff: lane_rx-handoff callisto_mlg-handoff
+
+lane_rx-handoff:
 	$(call handoff_level,lane_rx)
+
+callisto_mlg-handoff:
 	$(call handoff_level,callisto_mlg)
 
 # SIGN-OFF
