@@ -160,3 +160,25 @@ under ``make model``. Flow results are in runs/.
      - high
      - A 3-entry write queue per host lane. Queued writes win over reads.
      - Bench ``mode40g`` (credits held back on host lanes 0 and 1)
+   * - 15
+     - At power-up ctl_clk is stopped while both reset pins are held, so the
+       octet mode register, which sampled CONTROL during core reset, stayed
+       unknown in a four-state simulation of the RTL, and so did
+       ``host_valid0..7``. The AXI outputs are unknown until ctl_clk restarts.
+     - medium
+     - The octet mode register is cleared to 10G by the core reset, and a 40G
+       setting then counts as a mode change. The interface states that both
+       reset pins are asserted together at power-up and that the AXI outputs
+       are undefined until the first ctl_clk edge after release.
+     - Four-state reset simulation of the RTL and of the synthesized and
+       routed netlists (tests/reset_sim)
+   * - 16
+     - A 40G stream that restarts after realignment keeps its marker cadence,
+       so its first output row need not be a marker row. The specification
+       says the first row after a stream starts is a marker row, and leaves
+       open whether a restart is a start.
+     - medium
+     - Open. Either the unit restarts its marker cadence when its stream
+       restarts, or the specification says that the cadence runs on.
+     - None yet; bench ``mode40g`` checks two rows of a stream that does not
+       restart
