@@ -73,6 +73,8 @@ After the tree, setup repair with scan_en free and then hold repair gave::
         final |  ...  | -310.814 | -47677.363 | u_axi_regs.axi_rdata[1]$_SDFFE_PN0P_/D
 
 Most of the 16,226 hold buffers sit on SI wires between neighbouring flops.
+The shift simulation passes on this database with the partitions of r06
+(``tests/scan/shift.py``: 11 chains, 8,386 cycles, no mismatch).
 
 Routing
 -------

@@ -28,9 +28,9 @@ Each figure names the run that made it (records in runs/). "CI" is `make test` o
 | ctl_clk insertion | at most 420 ps | 379 to 723 ps of tree after the divider | r07 |
 | rx_clk insertion and skew (lane_rx) | at most 500 ps and 80 ps | 237 ps and 30 ps | r06, own checks |
 | Gray buses (lane_rx), both corners | spread at most 150 ps, delay at most 700 ps | 46 ps, 147 ps | r06, own checks |
-| SLVT share | at most 25% | 9.2% lane_rx, 9.4% top | r05, r07 own checks |
+| SLVT share | at most 25% | 9.2% lane_rx, 9.8% top (9.5% with the partitions) | r06, r07 own checks |
 | Partition utilization | 50% to 68% | 66.2% of the free core | r06, own checks |
-| Channels between partitions | at most 12 um | 10.2, 10.6 and 10.2 um | r07 |
+| Channels between partitions | at most 12 um | 10.2, 10.6 and 10.2 um | r07, own checks |
 | Cells at synthesis | 26,000 a partition, 17,000 top logic | 25,472 a partition, 91,009 top | r06, r07 |
 
 ## Tools
