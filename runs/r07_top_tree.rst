@@ -3,8 +3,9 @@ r07: callisto_mlg with its trunk, stitched chains and first route
 
 r07 took the top, on the frozen RTL (d4e9e9e) and lane_rx's views of r05,
 through placement with the chains stitched (``make callisto_mlg-place``), the
-placed core_clk trunk and the tree below it, and on to routing
-(``make callisto_mlg-route``). It is the first top with a built tree.
+placed core_clk trunk and the tree below it, and global routing
+(``make callisto_mlg-route``). It is the first top with a built tree. It was
+stopped before detailed routing.
 
 .. image:: figures/callisto_mlg_placed_r07.png
    :width: 560
@@ -80,10 +81,17 @@ Routing
 -------
 
 Global routing had no overflow (M2 36%, M3 33%, M4 26%, M6 20%, M7 under
-1%), in 446 s of pin access and 826 s of routing. The repair at global route
-then ran over 25 minutes without converging and was stopped. The top's
-configuration now skips it (SKIP_INCREMENTAL_REPAIR), so the remaining misses
-go to an ECO on the routed database, and global routing was run again.
+1%, 922,082 um of wire), in 446 s of pin access and 826 s of routing. The
+repair at global route then ran over 25 minutes without converging and was
+stopped. The top's configuration now skips it (SKIP_INCREMENTAL_REPAIR), so
+the remaining misses go to an ECO on the routed database.
+
+Global routing was run again without the repair (371 s of pin access and
+966 s of routing, again no overflow), and then the antenna repair ran for
+over 30 minutes without a result and was stopped. ASAP7 has no antenna
+rules, so the configuration now skips antenna repair too. Detailed routing,
+GDS, the top's whole signoff run and the own checks on the routed top have
+not run.
 
 Next
 ----

@@ -62,6 +62,11 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 # database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ASAP7 has no antenna rules, and antenna repair after the second global
+# route of r07 ran over 30 minutes without a result.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

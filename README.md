@@ -4,7 +4,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ![lane_rx routed, run r06](runs/figures/lane_rx_routed_r06.png)
 
-The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg has its trunk, tree and stitched chains (r07) and misses its clock and timing targets. It is not signed off. The RTL is frozen at commit d4e9e9e.
+The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg has its trunk, tree and stitched chains and is globally routed (r07), and misses its clock and timing targets. Its detailed routing, GDS and whole signoff run have not run, and it is not signed off. The RTL is frozen at commit d4e9e9e.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 
-- callisto_mlg is routed but not yet through a whole signoff run, and its flat timing and own checks on the routed database have not run
+- callisto_mlg's detailed routing, GDS and whole signoff run, and flat timing and the own checks on the routed top, have not run: r07 stopped after global routing
 - the top's clock tree: core_clk 309 to 695 ps (SRAM clock pins last, gated branches early), ctl_clk spread over the die, setup -285 ps and hold -310 ps after repair (r07)
 - the top's size: 91,009 cells at synthesis (r07) against the 51,000 that the planned 34,000 allows
 - the 14-cycle latency budget: the last block of a 40G row is estimated at 15 to 16 cycles
