@@ -1,10 +1,10 @@
 # core_clk is carried from its west pin along the trunk band by a placed
 # BUFx12 trunk: repeaters to the middle of the die, then three levels of a
-# balanced binary tree to eight taps. Each tap drives the ordinary sinks of its
+# balanced binary tree to eight taps. Each tap drives the registers of its
 # eighth of the die, and the tree builder only builds below the taps, the
-# clock gates and the clock mux. Sinks that carry a delay of their own (the
-# partitions' core_clk pins, the clock gates and the ctl_clk divider and mux)
-# are fed from the net ahead of the taps, one stage early.
+# clock gates and the ctl_clk root. Clock gates and the partitions' core_clk
+# pins carry a delay of their own and are fed from the net ahead of the taps,
+# one stage early. The ctl_clk divider is clocked next to the pin.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -37,6 +37,7 @@ set ::trunk_buffer_master $buffer_master
 # Every load of the pin net is sorted before the net is split.
 set partition_pins {}
 set early_pins {}
+set ctl_pins {}
 set sram_pins {}
 set leaf_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -50,7 +51,7 @@ foreach iterm [$clock_net getITerms] {
   } elseif { [string match ICG* $master] } {
     lappend early_pins $iterm
   } elseif { [string match "*ctl_mux*" [$inst getName]] || [string match "*ctl_divider*" [$inst getName]] } {
-    lappend early_pins $iterm
+    lappend ctl_pins $iterm
   } elseif { [string match SDF* $master] && $pin == "CLK" } {
     lappend leaf_pins $iterm
   } else {
@@ -61,13 +62,17 @@ if { [llength $partition_pins] != 4 || [llength $sram_pins] != 20 } {
   utl::error FLW 832 "clock_tree: expected 4 partition and 20 SRAM clock pins, found\
     [llength $partition_pins] and [llength $sram_pins]"
 }
-foreach iterm [concat $partition_pins $early_pins $sram_pins $leaf_pins] {
+if { [llength $ctl_pins] != 2 } {
+  utl::error FLW 835 "clock_tree: expected the ctl_clk divider and mux on core_clk, found [llength $ctl_pins] pins"
+}
+foreach iterm [concat $partition_pins $early_pins $ctl_pins $sram_pins $leaf_pins] {
   $iterm disconnect
 }
 
-# The SRAM clock pins go back on their wrappers' leaf nets once the tree is
-# built (POST_CTS_TCL). On the pin net they would get a macro tree of their
-# own, clocked well ahead of the registers around them.
+# The SRAM clock pins get leaf buffers of their own once the tree is built
+# (POST_CTS_TCL). On a tap net the tree builder gives them a shallow macro
+# tree, which clocked them 80 ps ahead of the registers, and an extra root
+# buffer to the registers.
 set ::sram_clock_pins {}
 foreach iterm $sram_pins {
   lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
@@ -81,9 +86,13 @@ set span [expr { $core_east - $core_west }]
 set start [expr { $core_west + 1.0 }]
 set steps [expr { int(ceil(($middle - $start) / 60.0)) }]
 set net $clock_net
+set trunk_nets {}
+set trunk_positions {}
 for { set index 0 } { $index <= $steps } { incr index } {
   set x [expr { $start + $index * ($middle - $start) / $steps }]
   set net [trunk_buffer clock_trunk_$index $x $trunk_y $net]
+  lappend trunk_nets $net
+  lappend trunk_positions $x
 }
 
 # Three balanced levels, at a quarter, an eighth and a sixteenth of the span
@@ -141,8 +150,8 @@ foreach iterm $leaf_pins {
 }
 
 # EARLY SINKS
-# Clock gates and the ctl_clk divider and mux take the branch net ahead of
-# their tap, which absorbs the gate or the mux. Each partition pin gets a
+# Clock gates take the branch net ahead of their tap, which absorbs the gate,
+# so their registers arrive with the tap's own. Each partition pin gets a
 # buffer of its own next to it on that branch net, so the partition's own
 # insertion runs in parallel with the top's leaf tree.
 foreach iterm $early_pins {
@@ -159,9 +168,88 @@ foreach iterm $partition_pins {
   $iterm connect $net
 }
 
+# CTL_CLK ENTRY
+# The divider is clocked from the first trunk repeater, so that ctl_clk does
+# not run to the middle of the die and back. With both corners loaded, the
+# timer takes the latency up to the divider from the other corner, and this
+# keeps that error to about 15 ps. The divider, its inverter and the mux are
+# moved next to the repeater, and the inverter, which drives a clock, is
+# upsized.
+set divider NULL
+set mux NULL
+foreach iterm $ctl_pins {
+  set inst [$iterm getInst]
+  if { [string match "*ctl_divider*" [$inst getName]] } {
+    set divider $inst
+  } else {
+    set mux $inst
+    set bypass_pin $iterm
+  }
+}
+if { $divider == "NULL" || $mux == "NULL" } {
+  utl::error FLW 836 "clock_tree: the ctl_clk divider or mux is missing from core_clk"
+}
+set inverter NULL
+foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { [$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]] } {
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$load getInst] == $mux } {
+        set inverter $inst
+      }
+    }
+  }
+}
+if { $inverter == "NULL" } {
+  utl::error FLW 837 "clock_tree: no inverter between [$divider getName] and [$mux getName]"
+}
+
+set entry_x [expr { [lindex $trunk_positions 0] + 3.0 }]
+set entry_y [expr { $trunk_y - 2.0 }]
+foreach inst [list $divider $inverter $mux] {
+  $inst setLocation [expr { round($entry_x * $dbu) }] [expr { round($entry_y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  set entry_x [expr { $entry_x + 2.0 }]
+}
+replace_cell [$inverter getName] INVx4_ASAP7_75t_L
+[$divider findITerm CLK] connect [lindex $trunk_nets 0]
+
+# In shift mode the mux passes core_clk. Its bypass input is taken from a
+# later trunk repeater, which stands in for the divider's clock-to-output and
+# the inverter, so that ctl_clk arrives at about the same time in both modes.
+set bypass_stage 2
+set bypass_net [trunk_buffer clock_ctl_bypass [lindex $trunk_positions $bypass_stage] \
+  [expr { $trunk_y - 2.0 }] [lindex $trunk_nets $bypass_stage]]
+$bypass_pin connect $bypass_net
+
+# The ctl_clk registers sit at the west end, next to the entry, and a local
+# tree alone would clock them about 250 ps ahead of the core_clk registers.
+# Five BUFx4 at the root bring them to about 390 ps, under the 420 ps limit,
+# which leaves more slack on the status reads into ctl_clk and less hold to
+# repair on the paths out of it.
+set ctl_net [[$mux findITerm Y] getNet]
+set ctl_loads {}
+foreach iterm [$ctl_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend ctl_loads $iterm
+  }
+}
+foreach iterm $ctl_loads {
+  $iterm disconnect
+}
+set ::trunk_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set net $ctl_net
+for { set index 0 } { $index < 5 } { incr index } {
+  set net [trunk_buffer clock_ctl_$index [expr { $entry_x + 4.0 * $index }] [expr { $trunk_y + 2.0 }] $net]
+}
+set ::trunk_buffer_master $buffer_master
+foreach iterm $ctl_loads {
+  $iterm connect $net
+}
+set ctl_root $net
+
 # TREE BUILDER
-# Only the taps, the gated clocks and ctl_clk get trees. Their nets are found
-# from the loads of the clock gates and the mux output.
+# Only the taps, the gated clocks and the ctl_clk root get trees.
 set tree_nets {}
 foreach net $tap_nets {
   lappend tree_nets [$net getName]
@@ -172,18 +260,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set ctl_net [$block findNet ctl_clk]
-if { $ctl_net == "NULL" } {
-  foreach inst [$block getInsts] {
-    if { [string match "*ctl_mux*" [$inst getName]] && [string match AO22* [[$inst getMaster] getName]] } {
-      set ctl_net [[$inst findITerm Y] getNet]
-    }
-  }
-}
-if { $ctl_net == "NULL" } {
-  utl::error FLW 833 "clock_tree: the ctl_clk mux output was not found"
-}
-lappend tree_nets [$ctl_net getName]
+lappend tree_nets [$ctl_root getName]
 
 global_connect
 

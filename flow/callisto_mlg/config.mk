@@ -51,9 +51,13 @@ export MACRO_ROWS_HALO_Y = 1
 
 # CLOCK TREE
 # The core_clk trunk is placed by script and the tree builder works below
-# its taps. The SRAM clock pins are joined to their leaf nets afterwards.
+# its taps. The SRAM clock pins get leaf buffers of their own afterwards.
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
+
+# Hold margin for the scan inputs, which post_cts.tcl repairs apart from the
+# functional endpoints.
+export SCAN_HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 # Repair at global route took over 25 minutes on the first routed top (r07)

@@ -20,6 +20,9 @@ if { ![dict exists $plans $design] } {
 }
 set plan [dict get $plans $design]
 
+# The top's chains cross the die, so they come back to their ports.
+set returning [expr { $design == "callisto_mlg" }]
+
 proc scan_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -209,8 +212,10 @@ foreach domain $wanted {
 # Each chain is a serpentine over bands of its flops' bounding box. The band
 # count is even, so that a chain starts and ends on its ports' side, and the
 # band pitch is sqrt(3 A / n), which balances the runs along the bands against
-# the steps between neighbours inside a band.
-proc scan_serpentine { units side port_x port_y } {
+# the steps between neighbours inside a band. A returning chain takes every
+# second band on the way out and the others on the way back, so that it also
+# ends next to its ports and not in the far band.
+proc scan_serpentine { units side port_x port_y returning } {
   set port_across [lindex [scan_axes $side $port_x $port_y] 1]
   set alongs {}
   set acrosses {}
@@ -241,7 +246,16 @@ proc scan_serpentine { units side port_x port_y } {
       set band [expr { $bands - 1 - $band }]
     }
     set direction [expr { $band % 2 == 0 ? $outward : -$outward }]
-    lappend keyed [list $band [expr { $direction * $along }] $across [lindex $unit 0] $unit]
+    set rank $band
+    if { $returning && $band % 2 == 0 } {
+      set rank [expr { $band / 2 }]
+      set direction [expr { $rank % 2 == 0 ? $outward : -$outward }]
+    } elseif { $returning } {
+      set leg [expr { ($bands - 1 - $band) / 2 }]
+      set rank [expr { $bands / 2 + $leg }]
+      set direction [expr { ($bands / 2 - 1 + $leg) % 2 == 0 ? -$outward : $outward }]
+    }
+    lappend keyed [list $rank [expr { $direction * $along }] $across [lindex $unit 0] $unit]
   }
   set keyed [lsort -dictionary -index 3 $keyed]
   set keyed [lsort -real -index 2 $keyed]
@@ -301,7 +315,7 @@ foreach domain $wanted {
       utl::error FLW 868 "scan_stitch: chain $bit on $domain would be empty"
     }
     set order {}
-    foreach unit [scan_serpentine $slice $bit_side $x $y] {
+    foreach unit [scan_serpentine $slice $bit_side $x $y $returning] {
       lappend order {*}[lindex $unit 3]
     }
 
