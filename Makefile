@@ -140,6 +140,8 @@ callisto_mlg-views:
 callisto_mlg-clean:
 	$(call orfs,callisto_mlg) clean_all
 
+include flow/eco.mk
+
 # TRIAL CLOCK TREES
 # The tree step alone on the placed level, to measure insertion against the
 # plan's budget before routing.

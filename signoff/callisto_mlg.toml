@@ -2,10 +2,14 @@ include = "signoff/callisto_mlg.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout is the flow's (base) or that of the timing ECO on it (eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/callisto_mlg/results/asap7/callisto_mlg/base/1_synth.v"
-odb = "build/callisto_mlg/results/asap7/callisto_mlg/base/6_final.odb"
-gds = "build/callisto_mlg/results/asap7/callisto_mlg/base/6_final.gds"
+odb = "build/callisto_mlg/results/asap7/callisto_mlg/$variant/6_final.odb"
+gds = "build/callisto_mlg/results/asap7/callisto_mlg/$variant/6_final.gds"
 
 # Every port is driven by a BUFx4 and loads 10 fF, as the constraints state.
 [[timing.port]]

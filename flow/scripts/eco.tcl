@@ -1,0 +1,160 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# INPUTS
+# The round starts from the base variant's routed database and its extraction.
+set base_dir [file join [file dirname $::env(RESULTS_DIR)] base]
+foreach input [list $base_dir/6_final.odb $base_dir/6_final.spef $::env(BLOCK_SDC)] {
+  if { ![file readable $input] } {
+    utl::error FLW 891 "eco: $input is missing"
+  }
+}
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $base_dir/6_final.odb
+
+# CONSTRAINTS AFTER THE TREE
+# scan_en is left free as in the post-tree repair, so that shift paths get
+# hold repair too.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# ASAP7 has one extraction rule set, so both corners read the same file.
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $base_dir/6_final.spef
+}
+
+proc report_figures { stage } {
+  foreach {side check} {max setup min hold} {
+    utl::info FLW 892 [format "eco %s: %s wns %.1f ps" $stage $check [worst_slack -$side]]
+    utl::info FLW 892 [format "eco %s: %s tns %.1f ps" $stage $check [total_negative_slack -$side]]
+    utl::info FLW 892 "eco $stage: $check failing endpoints [sta::endpoint_violation_count $side]"
+  }
+}
+
+report_figures before
+
+# REPAIR
+remove_fillers
+log_cmd global_route -start_incremental
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set setup_margin 0
+if { [env_var_exists_and_non_empty SETUP_SLACK_MARGIN] } {
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Setup repair is capped in iterations and hold repair in buffers, so that
+# repair on the top takes minutes. The buffer count restarts whenever a
+# buffer is backed out, so the cap is loose. Either limit ends repair_timing
+# with RSZ-0060 or RSZ-0050 once the repairs are made, and those are kept.
+log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -max_iterations 1000 -max_utilization 80 -verbose
+if { [catch { log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -max_buffer_percent 1 -max_utilization 80 -verbose } message] } {
+  if { $message ni {RSZ-0060 RSZ-0050} } {
+    error $message $::errorInfo
+  }
+  utl::warn FLW 893 "eco: hold repair stopped at its limit ($message)"
+}
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    incr added
+  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    incr resized
+  }
+}
+set removed [expr { [dict size $masters] + $added - [llength [$block getInsts]] }]
+utl::info FLW 893 "eco: $added cells added"
+utl::info FLW 893 "eco: $resized cells resized"
+utl::info FLW 893 "eco: $removed cells removed"
+
+# LEGALIZATION
+# Cells that repair left unchanged are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES
+# Routing only the changed nets left violations that the router would not
+# clear (361 on lane_rx, unchanged from its fifth iteration on), and it can
+# stop on DRT-1231 where new wires take a pin's last access point. Every
+# signal net is therefore routed again from its guides, as in the base route.
+log_cmd global_route -end_incremental
+
+set rerouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 894 "eco: $rerouted nets rerouted"
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+
+log_cmd detailed_route {*}$route_args
+if { ![design_is_routed] } {
+  utl::error FLW 897 "eco: nets are left unrouted"
+}
+utl::info FLW 896 "eco: [drt::detailed_route_num_drvs] routing violations"
+
+# FILL
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# FIGURES AFTER
+# Parasitics are extracted as the final report does, and read once a corner.
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+report_figures after
