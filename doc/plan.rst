@@ -365,18 +365,32 @@ a few simplifications:
   from the west pin to the middle of the die, then three balanced levels of
   BUFx12 at a quarter, an eighth and a sixteenth of the core width, which end
   in eight taps on the trunk band.
-- Each tap drives the ordinary sinks nearest to it, and the tree builder
-  builds only below the taps, below the twenty clock gates and below the
-  ctl_clk mux.
-- The clock gates and the ctl_clk divider and mux take the branch net that
-  feeds their tap, one stage early. Each partition pin gets a BUFx12 of its
-  own on that net, so the partition's own tree runs in parallel with the
-  top's leaf tree.
-- The SRAM clock pins are taken off the pin net before the tree is built and
-  joined afterwards to the leaf net that clocks their wrapper's enable
-  register, which stands beside the macro's pins.
+- Each tap drives the registers nearest to it, and the tree builder builds
+  only below the taps, below the twenty clock gates and below the ctl_clk
+  root.
+- The clock gates take the branch net that feeds their tap, one stage early.
+  Each partition pin gets a BUFx12 of its own on that net, so the partition's
+  own tree runs in parallel with the top's leaf tree.
+- The ctl_clk divider is clocked from the first trunk repeater, beside the
+  west pin, with its inverter and the mux placed next to it. Five BUFx4 at
+  the root of ctl_clk then delay it to about 390 ps, close to the core_clk
+  registers, so that the status reads into ctl_clk keep their slack and the
+  paths out of it need little hold repair. In shift mode the mux passes a
+  later trunk repeater, which arrives at about the same time as the divided
+  clock. The divider's own clock pin is thus about 35 ps from the pin, far
+  ahead of every other core_clk sink.
+- The SRAM clock pins are taken off the pin net before the tree is built.
+  Afterwards each gets a BUFx12 beside it, fed from the net that feeds the
+  nearest register leaf buffer, so that it stands at the depth of the
+  registers around it.
 - The trunk nets route on the clock layers (M4 to M7) with the router's
   default rule. The planned double-width rule on M6 and M7 is not applied.
+
+After the tree, setup is repaired first, then hold on the functional
+endpoints with the flow's 20 ps margin, and then hold on the scan inputs with
+a margin of 10 ps. An SI wire between neighbouring flops leaves 10 to 20 ps of
+hold slack at the fast corner, so the full margin put a buffer on almost
+every SI pin (r07).
 
 Scan chains
 ~~~~~~~~~~~
@@ -389,7 +403,8 @@ the RTL's tie. The stages of each synchronizer stay together in order, so a
 first stage is always followed by its own second stage and never ends a
 chain. Each scan port gets a BUFx4, and the placement repair then runs again
 on the new SI wires. No chain crosses a clock domain, so no lockup latch is
-needed.
+needed. The top's chains cross the die, so each goes out on every second band
+and comes back on the others, which ends it beside its east-edge port.
 
 =========  ============  ==========  ======================
 Chain      Level         Domain      Flops
