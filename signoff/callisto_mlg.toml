@@ -81,3 +81,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; the RTL declares the ports with outputs tied low"
+
+# AXI FIELDS
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so the low bit is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[20]", "axi_rdata[21]", "axi_rdata[23]", "axi_rdata[25]", "axi_rdata[28]", "axi_rdata[29]"]
+reason = "no readable register has a field in these bits, which read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable field lies above bit 19, so the top byte lane is not written"
+
+# CROSSINGS
+# The partitions synchronize their own resets and settings, and their own
+# signoff runs judge those synchronizers. Only the top's own reset
+# synchronizers can be traced here.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axi_aresetn"]
+to = ["u_clock_entry.u_axi_reset_sync.stages_q"]
+reason = "axi_aresetn is asynchronous and reaches only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_clock_entry.u_core_reset_sync.stages_q"]
+reason = "core_rst_n is asynchronous and reaches the top's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n"]
+reason = "asynchronous resets into the partitions, each of which ends them on its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_axi_regs.cfg_spacing", "u_axi_regs.cfg_lane_enable"]
+to = ["u_lane*.cfg_spacing", "u_lane*.cfg_lane_enable"]
+reason = "static settings from ctl_clk into the partitions, which synchronize them into rx_clk"

@@ -4,7 +4,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ![lane_rx routed, run r06](runs/figures/lane_rx_routed_r06.png)
 
-The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg has its trunk, tree and stitched chains and is globally routed (r07), and misses its clock and timing targets. Its detailed routing, GDS and whole signoff run have not run, and it is not signed off. The RTL is frozen at commit d4e9e9e.
+The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg is routed to GDS with no routing violation (r08), and has been through the project's own checks and `signoff run` on that GDS. It misses its flat timing and clock targets and is not signed off. The RTL is frozen at commit d4e9e9e.
 
 ## Targets and results
 
@@ -22,16 +22,17 @@ Each figure names the run that made it (records in runs/). "CI" is `make test` o
 | Latency, partition output to host lane | at most 14 core cycles | 15 to 16 estimated for a 40G row | r04, unit benches |
 | lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r06 |
 | lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r06 |
-| callisto_mlg setup after the tree | not negative | -285 ps, 596 endpoints (before routing) | r07 |
-| callisto_mlg hold after the tree | not negative | -310 ps on the AXI read data | r07 |
-| core_clk insertion and skew | at most 590 ps and 100 ps | 309 to 695 ps at SS (SRAM clock pins last) | r07 |
-| ctl_clk insertion | at most 420 ps | 379 to 723 ps of tree after the divider | r07 |
+| callisto_mlg setup, flat, routed | not negative | -140.1 ps at SS (`core_rst_n` into `u_lane3`), 345 endpoints | r08, own checks |
+| callisto_mlg hold, flat, routed | not negative | -70.1 ps at FF (ctl_clk into core_clk), 705 endpoints; -26.4 ps in shift | r08, own checks |
+| core_clk insertion and skew | at most 590 ps and 100 ps | 646.1 ps and 613.0 ps at SS, routed (the ctl_clk divider's clock pin is the earliest sink); 580.5 ps and 105 ps without the divider on the tree database | r08, own checks |
+| ctl_clk insertion | at most 420 ps | 415.9 ps, routed | r08, own checks |
 | rx_clk insertion and skew (lane_rx) | at most 500 ps and 80 ps | 237 ps and 30 ps | r06, own checks |
-| Gray buses (lane_rx), both corners | spread at most 150 ps, delay at most 700 ps | 46 ps, 147 ps | r06, own checks |
-| SLVT share | at most 25% | 9.2% lane_rx, 9.8% top (9.5% with the partitions) | r06, r07 own checks |
+| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps | r08, own checks |
+| SLVT share | at most 25% | 9.2% lane_rx, 10.1% top (9.6% with the partitions) | r06, r08 own checks |
 | Partition utilization | 50% to 68% | 66.2% of the free core | r06, own checks |
-| Channels between partitions | at most 12 um | 10.2, 10.6 and 10.2 um | r07, own checks |
-| Cells at synthesis | 26,000 a partition, 17,000 top logic | 25,472 a partition, 91,009 top | r06, r07 |
+| Channels between partitions | at most 12 um | 10.2, 10.6 and 10.2 um | r08, own checks |
+| callisto_mlg routing | no violation | 0 after 7 iterations, 727,064 um | r08 |
+| Cells at synthesis | 26,000 a partition, 17,000 top logic | 25,472 a partition; 91,009 top, 82,989 without buffers and ties | r06, r07, r08 signoff size |
 
 ## Tools
 
@@ -51,22 +52,24 @@ make test
 
 This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO test at depths 6 and 12, the four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants` on the top, lane_rx through placement with its chains stitched and its constraint, supply, floorplan and scan shift checks, the top's synthesis, the reset simulation of both synthesized netlists, and `signoff run --early` on both levels.
 
-`make signoff` builds both levels from the RTL to GDS, runs `signoff` whole on each, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. `make handoff` writes each level's GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/.
+`make signoff` builds both levels from the RTL to GDS, runs `signoff` whole on each, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. `make LEVEL-eco` is the timing ECO on a routed level: one round of setup and hold repair with the extracted parasitics, then rerouting, fill and GDS in the eco variant, which `signoff run signoff/callisto_mlg.toml -D variant=eco` reads. `make handoff` writes each level's GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/.
 
 ## Status
 
 Closed:
 
 - specification, review table, reference model, Murphi models and the twelve-run bench, with the coverage and mutant bars met at both levels
-- scan chains stitched at both levels, with the shift simulation passing on both stitched databases
+- scan chains stitched at both levels, with the shift simulation passing on both routed levels (r06, r08)
+- the top routed to GDS with no routing violation, with the four-state reset simulation, the shift simulation, the Gray-bus report, SLVT share, utilization and channels passing on it (r08)
 - lane_rx routed to GDS and signed off (r06)
 - RTL freeze at d4e9e9e
 
 Open, each with its figure in signoff/pending:
 
-- callisto_mlg's detailed routing, GDS and whole signoff run, and flat timing and the own checks on the routed top, have not run: r07 stopped after global routing
-- the top's clock tree: core_clk 309 to 695 ps (SRAM clock pins last, gated branches early), ctl_clk spread over the die, setup -285 ps and hold -310 ps after repair (r07)
-- the top's size: 91,009 cells at synthesis (r07) against the 51,000 that the planned 34,000 allows
+- the top's timing after routing: setup -71 ps at SS over 340 endpoints, hold -70 ps at FF over 705 endpoints (ctl_clk into core_clk), -30 ps in shift (signoff, r08); flat across the hierarchy setup -140.1 ps on `core_rst_n` into `u_lane3` (own checks, r08). The timing ECO stage (`make callisto_mlg-eco`) has not run on the top.
+- `scan_en` at the top is one unbuffered net of 15,868 pins, over the slew limit at every corner (signoff electrical, r08)
+- the top's clock tree: core_clk 646.1 ps at SS against 590, and the ctl_clk divider's clock pin, clocked from the first trunk repeater, is 613 ps ahead of the latest sink (own checks, r08)
+- the top's size: 82,989 cells at synthesis, buffers and ties aside, against the 51,000 that the planned 34,000 allows (signoff, r08)
 - the 14-cycle latency budget: the last block of a 40G row is estimated at 15 to 16 cycles
 - a 40G stream that restarts after realignment keeps its marker cadence, so its first output row need not be a marker row; the specification leaves open whether a restart is a start
-- the hand-off views of the top, which need the routed and signed-off top
+- the hand-off views of the top (`make callisto_mlg-handoff`), which have not been written from the routed top
