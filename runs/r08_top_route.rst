@@ -177,3 +177,20 @@ two checks alone then passed::
           note: listed with a reason, and not verified: other/core_rst_n, other/u_axi_regs.cfg_spacing
 
 The slew failure is ``scan_en``, one unbuffered net of 15,868 pins.
+
+Next
+----
+
+- Buffer ``scan_en`` as a tree before global routing, with its case analysis
+  lifted for that repair. That also takes the flow's antenna check off its
+  one long net.
+- Balance ctl_clk against core_clk at the fast corner, where its five root
+  buffers scale differently from the core_clk trunk, and repair hold with one
+  corner loaded a session, as signoff times. The ECO stage
+  (``make callisto_mlg-eco``) is the place for the remaining hold and setup
+  misses, at about the run time of a detailed route.
+- ``core_rst_n`` needs repeaters along the trunk band to reach ``u_lane3``
+  within its 700 ps.
+- core_clk grew from 580.5 ps on placement parasitics to 646.1 ps routed.
+  The trunk's planned double-width rule on M6 and M7 has still not been
+  applied.
