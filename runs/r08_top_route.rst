@@ -178,6 +178,10 @@ two checks alone then passed::
 
 The slew failure is ``scan_en``, one unbuffered net of 15,868 pins.
 
+The top's hand-off views were then written from 6_final
+(``make callisto_mlg-handoff``): GDS, LEF, Liberty for each corner in a session
+of its own, netlist, SPEF, both SDCs and the order of its 1,143 pins.
+
 Next
 ----
 

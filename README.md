@@ -62,6 +62,7 @@ Closed:
 - scan chains stitched at both levels, with the shift simulation passing on both routed levels (r06, r08)
 - the top routed to GDS with no routing violation, with the four-state reset simulation, the shift simulation, the Gray-bus report, SLVT share, utilization and channels passing on it (r08)
 - lane_rx routed to GDS and signed off (r06)
+- hand-off views of both levels (`make handoff`): lane_rx from r06, and the top from r08, which is not signed off
 - RTL freeze at d4e9e9e
 
 Open, each with its figure in signoff/pending:
@@ -72,4 +73,3 @@ Open, each with its figure in signoff/pending:
 - the top's size: 82,989 cells at synthesis, buffers and ties aside, against the 51,000 that the planned 34,000 allows (signoff, r08)
 - the 14-cycle latency budget: the last block of a 40G row is estimated at 15 to 16 cycles
 - a 40G stream that restarts after realignment keeps its marker cadence, so its first output row need not be a marker row; the specification leaves open whether a restart is a start
-- the hand-off views of the top (`make callisto_mlg-handoff`), which have not been written from the routed top
