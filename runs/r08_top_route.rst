@@ -151,10 +151,13 @@ pin to the first reset-synchronizer stage and needs 840 ps to reach
 Sign-off
 --------
 
-``signoff run signoff/callisto_mlg.toml -j 10 --record`` on r08's GDS::
+``signoff run signoff/callisto_mlg.toml -j 10 --record`` on r08's GDS, in the
+order the checks finished::
 
     PASS  lock, placement, design, grid, bench, equiv, coverage, macros,
-          parasitics, corners
+          parasitics, corners, lvs, power, ir, exceptions, constrained,
+          sdc, gatesim, routing
+    FAIL  clocks       pending/*: nothing fails under the pending row callisto_mlg:clocks
     OPEN  size         cells: 82989 cells (at most 51000), buffers and ties aside
     FAIL  structure    8 constant outputs and 17 unread inputs not listed under [[allow]]
     FAIL  crossings    66 crossings with no [[crossing]] entry
@@ -166,7 +169,15 @@ Sign-off
                        hold/shift/TT: -0.015157 ns, 32 endpoints
                        hold/shift/FF: -0.030087 ns, 286 endpoints
 
-The structure and crossing failures were missing entries in the top's
+The run was stopped after 39 minutes, before mutants, rtl, drc, levels and
+record had finished, so it gave no verdict and wrote no figures to
+runs/signoff.csv. The top's mutants run in CI (28 of 30 and 16 of 20 on the
+frozen RTL). Its rtl, drc and levels checks have not run on this GDS.
+
+The clocks check found nothing to fail but its pending row, which is now
+removed: signoff's clock items pass on the routed top, while the project's own
+insertion and skew targets (clock_insertion) do not. The structure and
+crossing failures were missing entries in the top's
 configuration. The AXI bits that no register uses are now listed under
 [[allow]] with their reasons, and the top's reset synchronizers and the
 resets and settings into the partitions under [[crossing]]. A run of those

@@ -4,7 +4,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ![lane_rx routed, run r06](runs/figures/lane_rx_routed_r06.png)
 
-The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg is routed to GDS with no routing violation (r08), and has been through the project's own checks and `signoff run` on that GDS. It misses its flat timing and clock targets and is not signed off. The RTL is frozen at commit d4e9e9e.
+The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg is routed to GDS with no routing violation (r08), and has been through the project's own checks and most of `signoff run` on that GDS (the run was stopped before its rtl, drc, mutants and levels checks ended). It misses its timing and clock targets and is not signed off. The RTL is frozen at commit d4e9e9e.
 
 ## Targets and results
 
