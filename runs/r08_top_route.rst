@@ -189,6 +189,29 @@ two checks alone then passed::
 
 The slew failure is ``scan_en``, one unbuffered net of 15,868 pins.
 
+Whole run
+~~~~~~~~~
+
+The whole run was then repeated on the same GDS, copied to the variant
+``r08`` (``signoff run signoff/callisto_mlg.toml -D variant=r08 -j 7
+--record``), with the configuration entries above. It ran to its verdict in
+4,380 s, the rtl check being the last to end::
+
+    PASS  lock, placement, grid, design, structure, equiv, crossings, bench,
+          corners, power, lvs, macros, ir, exceptions, clocks, constrained,
+          sdc, routing, gatesim, drc, mutants, rtl, levels, goals
+    OPEN  size         cells: 82989 cells (at most 51000), buffers and ties aside
+    OPEN  electrical   slew/func/SS: 15887 pins over; worst
+                       u_status_core.g_bip[6].count[6]$_SDFFE_PP0P_/SE 1197 ns (at most 0.32)
+    OPEN  slack        setup/func/SS -0.071182 ns (340 endpoints), hold/func/FF
+                       -0.070065 ns (705), hold/func/TT -0.034882 ns (95),
+                       hold/shift/FF -0.030087 ns (286), hold/shift/TT -0.015157 ns (32)
+          drc          note: the deck ran on 145 of the die's 722 windows
+          mutants      note: survivors 9, 23, 92, 93, 98 and 99
+    SIGNOFF OPEN callisto_mlg (not signed off): 26 passed; open: size, slack, electrical
+
+Its figures are the callisto_mlg rows of runs/signoff.csv.
+
 The top's hand-off views were then written from 6_final
 (``make callisto_mlg-handoff``): GDS, LEF, Liberty for each corner in a session
 of its own, netlist, SPEF, both SDCs and the order of its 1,143 pins.

@@ -4,7 +4,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ![lane_rx routed, run r06](runs/figures/lane_rx_routed_r06.png)
 
-The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg is routed to GDS with no routing violation (r08), and has been through the project's own checks and most of `signoff run` on that GDS (the run was stopped before its rtl, drc, mutants and levels checks ended). It misses its timing and clock targets and is not signed off. The RTL is frozen at commit d4e9e9e.
+The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg is routed to GDS with no routing violation (r08), and has been through the project's own checks and a whole `signoff run` on that GDS (SIGNOFF OPEN: open on size, slack and electrical; every other check passes, drc, lvs and rtl included). It misses its timing and clock targets and is not signed off. The RTL is frozen at commit d4e9e9e.
 
 ## Targets and results
 
@@ -32,6 +32,7 @@ Each figure names the run that made it (records in runs/). "CI" is `make test` o
 | Partition utilization | 50% to 68% | 66.2% of the free core | r06, own checks |
 | Channels between partitions | at most 12 um | 10.2, 10.6 and 10.2 um | r08, own checks |
 | callisto_mlg routing | no violation | 0 after 7 iterations, 727,064 um | r08 |
+| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean (on the 145 of 722 windows that signoff draws), clean, 1.34% | r08, signoff |
 | Cells at synthesis | 26,000 a partition, 17,000 top logic | 25,472 a partition; 91,009 top, 82,989 without buffers and ties | r06, r07, r08 signoff size |
 
 ## Tools
