@@ -384,13 +384,27 @@ a few simplifications:
   nearest register leaf buffer, so that it stands at the depth of the
   registers around it.
 - The trunk nets route on the clock layers (M4 to M7) with the router's
-  default rule. The planned double-width rule on M6 and M7 is not applied.
+  default rule. The planned double-width rule on M6 and M7 is not applied,
+  and the tree builder's own rule on its root nets is taken off before global
+  routing (pre_grt.tcl), since the router's incremental reroute failed on a
+  negative edge count with it (r09).
 
-After the tree, setup is repaired first, then hold on the functional
-endpoints with the flow's 20 ps margin, and then hold on the scan inputs with
-a margin of 10 ps. An SI wire between neighbouring flops leaves 10 to 20 ps of
-hold slack at the fast corner, so the full margin put a buffer on almost
-every SI pin (r07).
+After the tree, ``scan_en`` is buffered as a tree with its case analysis
+lifted: every earlier repair saw it held at 0, and it was one net of 15,868
+pins at r08. Setup is then repaired to a margin of 40 ps, since routing cost
+r08 up to 71 ps, then hold on the functional endpoints with the flow's 20 ps
+margin, and then hold on the scan inputs with a margin of 10 ps. An SI wire
+between neighbouring flops leaves 10 to 20 ps of hold slack at the fast
+corner, so the full margin put a buffer on almost every SI pin (r07).
+
+The flow times both corners in one session, and there the timer gives
+ctl_clk its slow-corner source latency (divider, inverter and mux) at the
+fast corner too, about 75 ps more than the fast corner alone. While hold is
+repaired, ctl_clk-to-core_clk paths therefore carry that much more hold
+uncertainty, which is taken off again before the database is written. The
+same repairs, hold first and then setup where it is negative, run again on
+the global routes (post_grt.tcl), where r08's routed misses of up to 30 ps of
+hold inside core_clk first show.
 
 Scan chains
 ~~~~~~~~~~~

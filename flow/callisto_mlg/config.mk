@@ -59,12 +59,25 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 # functional endpoints.
 export SCAN_HOLD_SLACK_MARGIN = 10
 
+# Setup margin of the repair at the tree step, on placement parasitics: r08
+# lost up to 71 ps of setup between that step and the routed database.
+export CTS_SETUP_SLACK_MARGIN = 40
+
+# Hold uncertainty added to ctl_clk-to-core_clk paths while the flow repairs
+# them with both corners loaded: the difference between ctl_clk's source
+# latency at the slow corner and at the fast one (r08: 133 to 157 ps against
+# 70 to 82 ps), which the timer applies at the fast corner too.
+export CTL_HOLD_ALLOWANCE = 75
+
 # GLOBAL ROUTE
-# Repair at global route took over 25 minutes on the first routed top (r07)
-# with about 600 setup endpoints failing after the tree, without converging.
-# It is skipped, and the remaining misses are left to an ECO on the routed
-# database.
+# The flow's repair at global route took over 25 minutes on the first routed
+# top (r07) with about 600 setup endpoints failing after the tree, without
+# converging, and it re-buffers every net. It is skipped. post_grt.tcl
+# repairs hold, and setup where still negative, on the global routes, and
+# the remaining misses are left to an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_grt.tcl
 
 # ASAP7 has no antenna rules, and antenna repair after the second global
 # route of r07 ran over 30 minutes without a result.

@@ -52,7 +52,47 @@ read_sdc $::env(BLOCK_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-repair_timing_helper -setup
+# SCAN ENABLE
+# Every repair before this one saw scan_en held at 0 and left it one net of
+# about 15,900 pins, over 1 us of slew, which the final electrical check
+# fails and on which the flow's antenna check after detailed routing stalls
+# (r08). With the case analysis lifted, repair_design buffers it as a tree.
+proc scan_en_loads { } {
+  return [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
+}
+set scan_en_loads [scan_en_loads]
+repair_design_helper
+set scan_en_after [scan_en_loads]
+utl::info FLW 844 "post_cts: scan_en port net from $scan_en_loads to $scan_en_after loads"
+if { $scan_en_after > 64 } {
+  utl::error FLW 845 "post_cts: scan_en still drives $scan_en_after pins from its port"
+}
+
+# CTL_CLK INTO CORE_CLK
+# With both corners loaded, the timer gives ctl_clk its slow-corner source
+# latency (the divider's clock-to-output, the inverter and the mux) at the
+# fast corner too: 133 to 157 ps against 70 to 82 ps with the fast corner
+# alone (r08). ctl_clk then looks about 75 ps later than it is, which hid a
+# hold miss of 70 ps on 705 ctl_clk to core_clk endpoints at sign-off. The
+# repairs here and at global routing add that difference to the hold
+# uncertainty of those paths; it is removed again before the database is
+# written, so the constraints that the later steps and sign-off read are the
+# SDC's.
+proc ctl_hold_allowance { on } {
+  if { $on } {
+    set_clock_uncertainty -hold [expr { 10 + $::env(CTL_HOLD_ALLOWANCE) }] \
+      -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+  } else {
+    unset_clock_uncertainty -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+  }
+}
+ctl_hold_allowance 1
+
+# SETUP
+# Routing cost r08 up to 71 ps of setup on the stream queue and deskew paths
+# after the tree step had met timing on placement parasitics, so the tree
+# step repairs to a margin of its own.
+repair_timing_helper -setup -setup_margin $::env(CTS_SETUP_SLACK_MARGIN)
 
 # HOLD
 # An SI wire between neighbouring flops leaves 10 to 20 ps of hold slack at
@@ -64,6 +104,7 @@ set_false_path -hold -to $scan_inputs
 repair_timing_helper -hold
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+ctl_hold_allowance 0
 
 detailed_placement
 estimate_parasitics -placement

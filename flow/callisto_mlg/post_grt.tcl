@@ -1,0 +1,47 @@
+# HOLD AND SETUP ON GLOBAL-ROUTE PARASITICS
+# The flow's repair after global routing is skipped at the top (see
+# config.mk), and the tree step repairs on placement parasitics. Routed,
+# r08 missed hold by up to 30 ps inside core_clk (register and SRAM data
+# inputs, 54 scan inputs among them) and setup by 71 ps, since the routed
+# clock and data wires were slower than their estimates. This step repairs
+# again on the global routes, hold first as at the tree step, then setup
+# where it is still negative, and routes the changed nets again.
+# The ctl_clk allowance is explained in post_cts.tcl; each step runs in a
+# session of its own, so it is defined again here.
+proc ctl_hold_allowance { on } {
+  if { $on } {
+    set_clock_uncertainty -hold [expr { 10 + $::env(CTL_HOLD_ALLOWANCE) }] \
+      -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+  } else {
+    unset_clock_uncertainty -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+  }
+}
+
+proc worst_slack_ps { kind } {
+  return [format %.1f [worst_slack -$kind]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+utl::info FLW 846 "post_grt: before repair, setup [worst_slack_ps max] ps, hold [worst_slack_ps min] ps"
+
+global_route -start_incremental
+ctl_hold_allowance 1
+set scan_inputs [get_pins -quiet */SI]
+set_false_path -hold -to $scan_inputs
+repair_timing_helper -hold
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+ctl_hold_allowance 0
+if { [worst_slack -max] < 0 } {
+  repair_timing_helper -setup
+}
+detailed_placement
+# The repaired placement is kept, so that a failed reroute can be followed by
+# a global route from it rather than by the repair again.
+write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+
+estimate_parasitics -global_routing
+utl::info FLW 847 "post_grt: after repair, setup [worst_slack_ps max] ps, hold [worst_slack_ps min] ps"
+write_guides $::env(RESULTS_DIR)/route.guide
