@@ -6,16 +6,8 @@
 # clock and data wires were slower than their estimates. This step repairs
 # again on the global routes, hold first as at the tree step, then setup
 # where it is still negative, and routes the changed nets again.
-# The ctl_clk allowance is explained in post_cts.tcl; each step runs in a
-# session of its own, so it is defined again here.
-proc ctl_hold_allowance { on } {
-  if { $on } {
-    set_clock_uncertainty -hold [expr { 10 + $::env(CTL_HOLD_ALLOWANCE) }] \
-      -from [get_clocks ctl_clk] -to [get_clocks core_clk]
-  } else {
-    unset_clock_uncertainty -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
-  }
-}
+# The hold repair is shared with post_cts.tcl.
+source [file join [file dirname [info script]] repair.tcl]
 
 proc worst_slack_ps { kind } {
   return [format %.1f [worst_slack -$kind]]
@@ -26,13 +18,7 @@ estimate_parasitics -global_routing
 utl::info FLW 846 "post_grt: before repair, setup [worst_slack_ps max] ps, hold [worst_slack_ps min] ps"
 
 global_route -start_incremental
-ctl_hold_allowance 1
-set scan_inputs [get_pins -quiet */SI]
-set_false_path -hold -to $scan_inputs
-repair_timing_helper -hold
-unset_path_exceptions -hold -to $scan_inputs
-repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
-ctl_hold_allowance 0
+repair_hold
 if { [worst_slack -max] < 0 } {
   repair_timing_helper -setup
 }
