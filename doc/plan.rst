@@ -386,8 +386,9 @@ a few simplifications:
 - The trunk nets route on the clock layers (M4 to M7) with the router's
   default rule. The planned double-width rule on M6 and M7 is not applied,
   and the tree builder's own rule on its root nets is taken off before global
-  routing (pre_grt.tcl), since the router's incremental reroute failed on a
-  negative edge count with it (r09).
+  routing (pre_grt.tcl). With the rule kept, the router's incremental
+  reroute after the repair on the global routes stopped on a negative edge
+  count (GRT-0228); without it, the same step ran through (r09).
 
 After the tree, ``scan_en`` is buffered as a tree with its case analysis
 lifted: every earlier repair saw it held at 0, and it was one net of 15,868

@@ -210,7 +210,9 @@ The whole run was then repeated on the same GDS, copied to the variant
           mutants      note: survivors 9, 23, 92, 93, 98 and 99
     SIGNOFF OPEN callisto_mlg (not signed off): 26 passed; open: size, slack, electrical
 
-Its figures are the callisto_mlg rows of runs/signoff.csv.
+Its figures went to runs/signoff.csv, where r09's have since replaced them:
+setup_slack_ns -0.071182, hold_slack_ns -0.070065, power_mw 166.491,
+wire_length_um 727064, cell_area_um2 14012.1.
 
 The top's hand-off views were then written from 6_final
 (``make callisto_mlg-handoff``): GDS, LEF, Liberty for each corner in a session

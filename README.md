@@ -4,7 +4,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ![lane_rx routed, run r06](runs/figures/lane_rx_routed_r06.png)
 
-The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg is routed to GDS with no routing violation (r08), and has been through the project's own checks and a whole `signoff run` on that GDS (SIGNOFF OPEN: open on size, slack and electrical; every other check passes, drc, lvs and rtl included). It misses its timing and clock targets and is not signed off. The RTL is frozen at commit d4e9e9e.
+The lane partition lane_rx is routed to GDS and signed off (`signoff run signoff/lane_rx.toml`: SIGNOFF PASS, r06). The top callisto_mlg is routed to GDS with no routing violation (r09), and has been through the project's own checks and a whole `signoff run` on that GDS (SIGNOFF OPEN: open on size, slack and electrical; every other check passes, hold, drc, lvs and rtl included). It misses setup by 20.7 ps on 15 endpoints, the slew limit on 36 pins and its clock insertion targets, and is not signed off. The RTL is frozen at commit d4e9e9e.
 
 ## Targets and results
 
@@ -22,17 +22,19 @@ Each figure names the run that made it (records in runs/). "CI" is `make test` o
 | Latency, partition output to host lane | at most 14 core cycles | 15 to 16 estimated for a 40G row | r04, unit benches |
 | lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r06 |
 | lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r06 |
-| callisto_mlg setup, flat, routed | not negative | -140.1 ps at SS (`core_rst_n` into `u_lane3`), 345 endpoints | r08, own checks |
-| callisto_mlg hold, flat, routed | not negative | -70.1 ps at FF (ctl_clk into core_clk), 705 endpoints; -26.4 ps in shift | r08, own checks |
-| core_clk insertion and skew | at most 590 ps and 100 ps | 646.1 ps and 613.0 ps at SS, routed (the ctl_clk divider's clock pin is the earliest sink); 580.5 ps and 105 ps without the divider on the tree database | r08, own checks |
-| ctl_clk insertion | at most 420 ps | 415.9 ps, routed | r08, own checks |
+| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -20.7 ps at SS over 15 endpoints; hold passes at FF and TT in both modes | r09, signoff |
+| callisto_mlg setup, flat, routed | not negative | -121.8 ps at SS (`core_rst_n` into `u_lane3`), 21 endpoints | r09, own checks |
+| callisto_mlg hold, flat, routed | not negative | +0.4 ps at FF, in both modes | r09, own checks |
+| callisto_mlg slew | at most 320 ps | 36 pins over at SS, worst 1.50 ns on `test_mode` | r09, signoff |
+| core_clk insertion and skew | at most 590 ps and 100 ps | 623.2 ps and 589.5 ps at SS, routed (the ctl_clk divider's clock pin is the earliest sink); registers and SRAM pins 509.6 to 623.2 ps | r09, own checks |
+| ctl_clk insertion | at most 420 ps | 421.3 ps, routed | r09, own checks |
 | rx_clk insertion and skew (lane_rx) | at most 500 ps and 80 ps | 237 ps and 30 ps | r06, own checks |
-| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps | r08, own checks |
-| SLVT share | at most 25% | 9.2% lane_rx, 10.1% top (9.6% with the partitions) | r06, r08 own checks |
+| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps | r09, own checks |
+| SLVT share | at most 25% | 9.2% lane_rx, 9.9% top (9.5% with the partitions) | r06, r09 own checks |
 | Partition utilization | 50% to 68% | 66.2% of the free core | r06, own checks |
-| Channels between partitions | at most 12 um | 10.2, 10.6 and 10.2 um | r08, own checks |
-| callisto_mlg routing | no violation | 0 after 7 iterations, 727,064 um | r08 |
-| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean (on the 145 of 722 windows that signoff draws), clean, 1.34% | r08, signoff |
+| Channels between partitions | at most 12 um | 10.2, 10.6 and 10.2 um | r09, own checks |
+| callisto_mlg routing | no violation | 0 after 8 iterations, 731,290 um | r09 |
+| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean (on the 145 of 722 windows that signoff draws), clean, 1.34% | r09, signoff |
 | Cells at synthesis | 26,000 a partition, 17,000 top logic | 25,472 a partition; 91,009 top, 82,989 without buffers and ties | r06, r07, r08 signoff size |
 
 ## Tools
@@ -60,17 +62,18 @@ This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO
 Closed:
 
 - specification, review table, reference model, Murphi models and the twelve-run bench, with the coverage and mutant bars met at both levels
-- scan chains stitched at both levels, with the shift simulation passing on both routed levels (r06, r08)
-- the top routed to GDS with no routing violation, with the four-state reset simulation, the shift simulation, the Gray-bus report, SLVT share, utilization and channels passing on it (r08)
+- scan chains stitched at both levels, with the shift simulation passing on both routed levels (r06, r09)
+- the top routed to GDS with no routing violation, with the four-state reset simulation, the shift simulation, the Gray-bus report, SLVT share, utilization and channels passing on it (r09), and through a whole `signoff run` (r08, r09)
+- the top's hold in every mode and corner, and `scan_en` buffered (r09)
 - lane_rx routed to GDS and signed off (r06)
-- hand-off views of both levels (`make handoff`): lane_rx from r06, and the top from r08, which is not signed off
+- hand-off views of both levels (`make handoff`): lane_rx from r06, and the top from r09, which is not signed off
 - RTL freeze at d4e9e9e
 
 Open, each with its figure in signoff/pending:
 
-- the top's timing after routing: setup -71 ps at SS over 340 endpoints, hold -70 ps at FF over 705 endpoints (ctl_clk into core_clk), -30 ps in shift (signoff, r08); flat across the hierarchy setup -140.1 ps on `core_rst_n` into `u_lane3` (own checks, r08). The timing ECO stage (`make callisto_mlg-eco`) has not run on the top.
-- `scan_en` at the top is one unbuffered net of 15,868 pins, over the slew limit at every corner (signoff electrical, r08)
-- the top's clock tree: core_clk 646.1 ps at SS against 590, and the ctl_clk divider's clock pin, clocked from the first trunk repeater, is 613 ps ahead of the latest sink (own checks, r08)
+- the top's setup after routing: -20.7 ps at SS over 15 endpoints (signoff, r09); flat across the hierarchy -121.8 ps on `core_rst_n` into `u_lane3`, whose 700 ps bound counts from the mean core_clk arrival (own checks, r09). The timing ECO stage (`make callisto_mlg-eco`) has not run on the top.
+- the top's slew: 36 pins over 320 ps at SS, worst 1.50 ns on `test_mode`, which each mode holds constant (0 in func, 1 in shift), so that no repair buffers it, and up to 0.38 ns on the configuration nets into the partitions (signoff electrical, r09)
+- the top's clock tree: core_clk 623.2 ps at SS against 590, and the ctl_clk divider's clock pin, clocked from the first trunk repeater, is 589.5 ps ahead of the latest sink; ctl_clk 421.3 ps against 420 (own checks, r09)
 - the top's size: 82,989 cells at synthesis, buffers and ties aside, against the 51,000 that the planned 34,000 allows (signoff, r08)
 - the 14-cycle latency budget: the last block of a 40G row is estimated at 15 to 16 cycles
 - a 40G stream that restarts after realignment keeps its marker cadence, so its first output row need not be a marker row; the specification leaves open whether a restart is a start
