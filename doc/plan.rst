@@ -392,7 +392,9 @@ a few simplifications:
 
 After the tree, ``scan_en`` is buffered as a tree with its case analysis
 lifted: every earlier repair saw it held at 0, and it was one net of 15,868
-pins at r08. Setup is then repaired to a margin of 40 ps, since routing cost
+pins at r08. ``test_mode``'s case analysis is lifted for the same repair and
+set back at once, since it ran unbuffered across the die at 1.5 ns of slew
+(r09). The repair on the global routes starts with ``repair_design``. Setup is then repaired to a margin of 40 ps, since routing cost
 r08 up to 71 ps, then hold on the functional endpoints with the flow's 20 ps
 margin, and then hold on the scan inputs with a margin of 10 ps. An SI wire
 between neighbouring flops leaves 10 to 20 ps of hold slack at the fast

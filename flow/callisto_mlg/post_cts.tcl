@@ -52,18 +52,24 @@ read_sdc $::env(BLOCK_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# SCAN ENABLE
+# SCAN ENABLE AND TEST MODE
 # Every repair before this one saw scan_en held at 0 and left it one net of
 # about 15,900 pins, over 1 us of slew, which the final electrical check
 # fails and on which the flow's antenna check after detailed routing stalls
-# (r08). With the case analysis lifted, repair_design buffers it as a tree.
-proc scan_en_loads { } {
-  return [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
+# (r08). test_mode, held at 0 or 1 in every mode, ran unbuffered from its
+# east-edge pin to the ctl_clk mux at the west end at 1.5 ns of slew (r09).
+# With their case analysis lifted, repair_design buffers both; test_mode's
+# is put back afterwards, as the functional SDC has it.
+proc port_loads { port } {
+  return [llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]]
 }
-set scan_en_loads [scan_en_loads]
+unset_case_analysis [get_ports test_mode]
+set scan_en_loads [port_loads scan_en]
 repair_design_helper
-set scan_en_after [scan_en_loads]
-utl::info FLW 844 "post_cts: scan_en port net from $scan_en_loads to $scan_en_after loads"
+set scan_en_after [port_loads scan_en]
+set_case_analysis 0 [get_ports test_mode]
+utl::info FLW 844 "post_cts: scan_en port net from $scan_en_loads to $scan_en_after loads,\
+  test_mode port net [port_loads test_mode] loads"
 if { $scan_en_after > 64 } {
   utl::error FLW 845 "post_cts: scan_en still drives $scan_en_after pins from its port"
 }

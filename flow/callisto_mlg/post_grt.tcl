@@ -4,8 +4,9 @@
 # r08 missed hold by up to 30 ps inside core_clk (register and SRAM data
 # inputs, 54 scan inputs among them) and setup by 71 ps, since the routed
 # clock and data wires were slower than their estimates. This step repairs
-# again on the global routes, hold first as at the tree step, then setup
-# where it is still negative, and routes the changed nets again.
+# again on the global routes: slew and capacitance, then hold as at the tree
+# step, then setup where it is still negative, and routes the changed nets
+# again.
 # The hold repair is shared with post_cts.tcl.
 source [file join [file dirname [info script]] repair.tcl]
 
@@ -18,6 +19,10 @@ estimate_parasitics -global_routing
 utl::info FLW 846 "post_grt: before repair, setup [worst_slack_ps max] ps, hold [worst_slack_ps min] ps"
 
 global_route -start_incremental
+# Slew and capacitance first: the configuration nets from the register block
+# to the partitions were up to 0.38 ns of slew routed (r09), which the timing
+# repair alone left.
+repair_design_helper
 repair_hold
 if { [worst_slack -max] < 0 } {
   repair_timing_helper -setup

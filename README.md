@@ -72,7 +72,7 @@ Closed:
 Open, each with its figure in signoff/pending:
 
 - the top's setup after routing: -20.7 ps at SS over 15 endpoints (signoff, r09); flat across the hierarchy -121.8 ps on `core_rst_n` into `u_lane3`, whose 700 ps bound counts from the mean core_clk arrival (own checks, r09). The timing ECO stage (`make callisto_mlg-eco`) has not run on the top.
-- the top's slew: 36 pins over 320 ps at SS, worst 1.50 ns on `test_mode`, which each mode holds constant (0 in func, 1 in shift), so that no repair buffers it, and up to 0.38 ns on the configuration nets into the partitions (signoff electrical, r09)
+- the top's slew: 36 pins over 320 ps at SS, worst 1.50 ns on `test_mode`, which each mode holds constant (0 in func, 1 in shift), so that no repair buffers it, and up to 0.38 ns on the configuration nets into the partitions (signoff electrical, r09). r10 buffers `test_mode` at the tree step and reached global routing with no slew miss on placement estimates; it is not yet routed.
 - the top's clock tree: core_clk 623.2 ps at SS against 590, and the ctl_clk divider's clock pin, clocked from the first trunk repeater, is 589.5 ps ahead of the latest sink; ctl_clk 421.3 ps against 420 (own checks, r09)
 - the top's size: 82,989 cells at synthesis, buffers and ties aside, against the 51,000 that the planned 34,000 allows (signoff, r08)
 - the 14-cycle latency budget: the last block of a 40G row is estimated at 15 to 16 cycles
