@@ -541,21 +541,42 @@ Cells and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition is sized by ``FIFO_DEPTH`` after the first synthesis, to come
-nearest 26,000 cells. The top's own logic is about 17,000 cells, so the block
-is about 4 x 26,000 + 17,000 = 121,000 cells and 20 macros.
+nearest 26,000 cells. The top's own logic was first estimated at 17,000
+cells, which made the block about 4 x 26,000 + 17,000 = 121,000 cells and 20
+macros. The first full synthesis measured 82,989 cells of top logic, buffers
+and ties aside, and the top's size is set at 83,000 from that figure.
 
-======================  ======
-Top unit                Cells
-======================  ======
-Ingress                 3,000
-Bank wrappers           2,500
-Deskew control          2,000
-Reorder                 1,500
-Stream units            5,000
-Elastic and host        1,500
-Registers               1,500
-Total                   17,000
-======================  ======
+The table gives both. The measured column is a synthesis of the same RTL
+with the unit hierarchy kept, buffers, ties and macros aside. Kept
+boundaries stop some optimization, so its total is 88,433, and the flat
+synthesis that the flow uses gives 82,989.
+
+======================  =======  ========
+Top unit                Planned  Measured
+======================  =======  ========
+Ingress                 3,000    11,608
+Bank wrappers           2,500    5,880
+Deskew control          2,000    7,967
+Reorder                 1,500    4,500
+Stream units            5,000    35,412
+Elastic and host        1,500    19,564
+Registers and status    1,500    3,467
+Clock and reset entry   \-       35
+Total                   17,000   88,433
+======================  =======  ========
+
+The plan left out most of the storage that the units need. Each of the 20
+lanes has 2 x 67 bits of ingress staging. Every stream unit holds a block
+pipeline, two 58-bit scrambler states and an input queue, 8 entries with two
+write slots in the two units that can carry a 40G row and 2 entries in the
+others. Each elastic pair has a write queue of 3 entries a host lane, and
+each memory wrapper registers its inputs and outputs. The function is as
+specified, and the size follows from it.
+
+Placed and routed (r09, r06), the block holds 222,038 standard cells and 20
+macros, against the 121,000 first estimated: 101,518 in the top and 30,130
+in each partition, of which 17,946 and 6,600 are buffers, most of them for
+hold.
 
 Hold buffers on the SRAM inputs come on top at placement, up to about 440 a
 pair where a pair channel is short of clock skew margin, so the placed count
@@ -672,7 +693,8 @@ memory wrappers' registers. Between r02 and r04 the stream unit input queues
 were cut to 2 entries with one write slot in the 10G-only units (units 0 and
 4 keep 8 entries with two slots for the 40G row), and the elastic write
 queues to 3 entries, the least that drops nothing when two 10G units catch up
-into one pair. The planned top size stays open with the r04 figure.
+into one pair. The size is now set from the measured figures, given under
+Cells and threshold voltage.
 
 The reset and deskew fixes of r04 added two core cycles to the deskew, so the
 latency budget above is no longer met for the last block of a 40G row (an

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 83000
 
 [limits]
 ir_drop_pct = 2.5
@@ -8,6 +8,9 @@ ir_drop_pct = 2.5
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 0.7
 
 [power]
 macro_mw.fakeram7_256x34 = 2.0
@@ -68,3 +71,7 @@ output_ns = [0.0, 0.90]
 [[goal]]
 figure = "bench_deskew_gblocks_per_s"
 min = 1.555
+
+[[goal]]
+figure = "die_area_um2"
+max = 69200
