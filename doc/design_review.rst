@@ -89,10 +89,13 @@ under ``make model``. Flow results are in runs/.
        from write to read data. The first block then takes 14 or 15 cycles and
        the last block of a 40G row more.
      - medium
-     - Elastic write-through when the lane's buffer is empty, read select in
-       the bank wrapper's input register, 40G blocks two a cycle. First block
-       11 cycles, last 14.
-     - Bench ``latency`` (10G and 40G)
+     - Elastic write-through when the lane's buffer is empty, 40G blocks two
+       a cycle. The deskew banks drive their macros from the bank's read
+       stage and a write grant decided a cycle ahead, with no wrapper input
+       register. First block 10 cycles, last of a 40G row 14 behind an
+       inserted idle.
+     - Bench ``latency`` measures every block of a 10G pair and a 40G row
+       and fails above 14
    * - 8
      - The top's cell sub-estimates summed to 19,200, not 17,000, and up to
        about 440 hold buffers a pair come at placement.
@@ -178,7 +181,10 @@ under ``make model``. Flow results are in runs/.
        says the first row after a stream starts is a marker row, and leaves
        open whether a restart is a start.
      - medium
-     - Open. Either the unit restarts its marker cadence when its stream
-       restarts, or the specification says that the cadence runs on.
-     - None yet; bench ``mode40g`` checks two rows of a stream that does not
-       restart
+     - The specification says that a restart is not a start. The cadence
+       counts blocks sent and runs on across a restart, since a row out of
+       cadence would cost the host its marker lock. Only a core reset, a
+       mode change or disabling the octet starts a new cadence. The RTL
+       already did this.
+     - bench ``mode40g``: the spacing and BIP of the first row after a
+       realignment, and a fresh row after a core reset

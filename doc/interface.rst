@@ -153,11 +153,16 @@ idles and scrambles again with its own output scrambler.
   lane of the octet carries a 40GBASE-R marker every 16384 blocks, marker
   included. The markers are inserted as one row of four consecutive output
   positions (n mod 4 = 0 to 3), so host lane 4m+i carries the marker of
-  40GBASE-R PCS lane i. The first output row after a stream starts is a marker
-  row. A marker's BIP covers that host lane's outgoing blocks since its
-  previous marker, the previous marker included, as they leave (scrambled).
-  The first marker row after a start has no previous marker, and a receiver
-  does not check its BIP.
+  40GBASE-R PCS lane i. The cadence counts blocks sent, so it stands still
+  while the stream is stopped, and a restart after realignment keeps it. A
+  marker row out of cadence would make the host's 40GBASE-R receiver lose
+  alignment marker lock. A new cadence starts only after a core reset, a mode
+  change of the octet, or while all four of the octet's host lanes are
+  disabled, and its first output row is a marker row. A marker's BIP covers
+  that host lane's outgoing blocks since its previous marker, the previous
+  marker included, as they leave (scrambled), across any stop. The first
+  marker row of a new cadence has no previous marker, and a receiver does not
+  check its BIP.
 
 Idle insertion restores each stream's rate by count. Every stream unit keeps a
 signed debt counter, which goes up by one for every MLG marker removed and down

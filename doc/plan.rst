@@ -110,6 +110,27 @@ A FIFO is flushed by a request and acknowledge handshake between its two sides.
 
 Blocks in the FIFO at a flush are dropped.
 
+40GBASE-R markers
+~~~~~~~~~~~~~~~~~
+
+In 40G mode stream unit 4m counts the blocks that it sends on host lanes 4m
+to 4m+3, inserted idles included, and sends a marker row after every
+4 x 16383 of them. Each host lane therefore carries a 40GBASE-R marker every
+16384 blocks sent on it, the marker included. The count moves only when a
+block is sent, so it stands still while the stream is stopped.
+
+A restart after realignment is not a start. When a 40G stream stops with
+ALIGN_LOSS and restarts on fresh markers, the unit keeps its count, and the
+next marker row comes 16384 blocks sent after the row before the stop. That
+marker's BIP covers every block sent on its host lane since the previous
+marker, across the stop. We keep the cadence because the host's 40GBASE-R
+receiver would lose alignment marker lock on a marker row out of cadence.
+
+A new cadence starts only when the stream unit is reset, by ``core_rst_n``, by
+a CONTROL change of the octet, or while all four of the octet's HOST_ENABLE
+bits are clear. The unit then sends a marker row before any other block, and
+the spacing counts from that row.
+
 Memories
 --------
 
@@ -117,6 +138,9 @@ Twenty ``fakeram7_256x34`` macros (8.93 x 42 um, single port, pins on the left
 edge on M4) sit in the top in ten pairs. Each pair is one ``sram_256x68``
 wrapper with registered inputs and a registered output. A request presented in
 cycle t is written at the start of t+2, or its read data is valid during t+3.
+The deskew banks drive the macros from their own read stage and write grant
+flops and leave the wrapper's input register out, so there a request is
+written at the start of t+1 or its read data is valid during t+2.
 The macro's clock-to-output is 0.218 ns in its typical view (0.7 V, 25 C),
 0.24 ns with the derate, and a register follows it directly.
 
@@ -208,6 +232,19 @@ first restarts ctl_clk, and ``ctl_rst_n`` stays asserted for 8 core cycles
 after axi_aresetn is released. The register block therefore sees its reset on
 at least 4 ctl_clk edges in every order of release, and no AXI port accepts a
 transfer while the logic behind it is in reset.
+
+A reset pin reaches only the first stage of its synchronizers, here and in
+the partitions, and is bounded like a crossing: at most 700 ps from the pin
+to that stage, in the slow corner, in functional mode. The bound counts from
+the pin, not from the mean clock arrival, because an asynchronous reset's
+arrival has no relation to the clock tree's insertion. Counted from the mean
+core_clk arrival (552 ps at SS in r09), the same 700 ps left 148 ps for the
+300 um from ``core_rst_n`` to ``u_lane3``. Both levels' constraints give the
+reset pins an input delay of 0 against their clock with no reference pin.
+A partition's timing view credits its own clock latency on the reset pin's
+check, so at the top a reset path into a partition shows more slack in the
+hierarchical view than in the flat one, by that latency (134 to 169 ps).
+Both must pass, and the flat figure is the one reported.
 
 Modes
 -----
@@ -361,24 +398,34 @@ divider and the mux.
 The tree as built (flow/callisto_mlg/clock_tree.tcl) follows this plan with
 a few simplifications:
 
-- The trunk is a chain of BUFx12 repeaters at equal steps of at most 60 um
+- The trunk is a chain of BUFx12 repeaters at equal steps of at most 95 um
   from the west pin to the middle of the die, then three balanced levels of
   BUFx12 at a quarter, an eighth and a sixteenth of the core width, which end
-  in eight taps on the trunk band.
+  in eight taps on the trunk band. At 60 um steps (r09) each stage took about
+  40 ps at SS, nearly all of it the buffer's own delay, and the trunk reached
+  the middle in 208 ps. Three repeaters at 92 um steps reach it in about
+  166 ps (r11a), so about 40 ps comes off every core_clk sink.
 - Each tap drives the registers nearest to it, and the tree builder builds
   only below the taps, below the twenty clock gates and below the ctl_clk
   root.
 - The clock gates take the branch net that feeds their tap, one stage early.
-  Each partition pin gets a BUFx12 of its own on that net, so the partition's
-  own tree runs in parallel with the top's leaf tree.
+  A gate of at most 500 registers gets a tree a level shallower than a tap's,
+  so it is fed through a BUFx12 of its own beside it; only the two stream
+  units that can carry a 40G row (1,133 registers each) take the branch net
+  directly. Each partition pin gets a BUFx12 of its own on that net, so the
+  partition's own tree runs in parallel with the top's leaf tree.
 - The ctl_clk divider is clocked from the first trunk repeater, beside the
-  west pin, with its inverter and the mux placed next to it. Five BUFx4 at
-  the root of ctl_clk then delay it to about 390 ps, close to the core_clk
-  registers, so that the status reads into ctl_clk keep their slack and the
-  paths out of it need little hold repair. In shift mode the mux passes a
-  later trunk repeater, which arrives at about the same time as the divided
-  clock. The divider's own clock pin is thus about 35 ps from the pin, far
-  ahead of every other core_clk sink.
+  west pin, with its inverter and the mux placed next to it. Three BUFx4 at
+  the root of ctl_clk then delay it to about 130 ps ahead of the core_clk
+  registers, as five did before the trunk was shortened, so that the status
+  reads into ctl_clk keep their slack and the paths out of it need little
+  hold repair. In shift mode the mux passes the second trunk repeater, which
+  arrives at about the same time as the divided clock.
+- The divider's own clock pin is thus about 35 ps from the pin, far ahead of
+  every other core_clk sink. It is the source of ctl_clk, whose own 420 ps
+  limit forces it early, so it is held to core_clk's 590 ps insertion limit
+  but kept out of core_clk's skew group. The insertion script reports it on
+  a line of its own.
 - The SRAM clock pins are taken off the pin net before the tree is built.
   Afterwards each gets a BUFx12 beside it, fed from the net that feeds the
   nearest register leaf buffer, so that it stands at the depth of the
@@ -474,26 +521,36 @@ Latency
 With lanes aligned, elastic buffers empty, credits held and no bank
 contention, a block leaves on its host lane at most 14 core cycles after the
 last block of its row left a partition output register. The first block of a
-row takes 11 cycles:
+row takes 10 cycles:
 
 =====  ===============================================
 Cycle  Stage
 =====  ===============================================
 0      last block of the row in a partition output register
-1      ingress staging
-2      bank input register
-3      SRAM write
-4      read select into the bank input register
-5      SRAM read
+1      ingress staging and registered write grant, SRAM write
+2      row ready in deskew control
+3      read issue
+4      read stage beside the bank, SRAM read
+5      SRAM read data
 6      read register
 7      read bus and reorder
 8      marker removal and descramble
-9      idle insertion and scramble
-10     elastic write-through
-11     host register, first block of the row
-12     second block of a 10G row
-14     last block of a 40G row (8 blocks at two a cycle: 11, 12, 13, 14)
+9      idle insertion and scramble, elastic write-through
+10     host register, first block of the row
+11     second block of a 10G row
+13     last block of a 40G row (8 blocks at two a cycle: 10, 11, 12, 13)
 =====  ===============================================
+
+An idle inserted ahead of a block takes that block's slot, so the block and
+the rest of its row leave one cycle later. The worst cases are therefore 12
+for a 10G row and 14 for a 40G row.
+
+Each bank decides its write grant a cycle ahead, from the ingress heads and
+the read issue as they will be in the next cycle, and registers it. Deskew
+control counts a write in the cycle in which the macro takes it, and no path
+runs from the readers through a bank's grant into the control or the
+ingress. The read stage and the registered grant drive the macros directly,
+so the deskew banks use the memory wrapper without its input register.
 
 The single-port elastic path without write-through would add 4 cycles, so
 the write-through is required.
@@ -503,6 +560,12 @@ at most 6 rx_clk plus 5 core_clk cycles after the rx_clk edge that sampled
 its last bit. At the pins a block therefore leaves on ``host_valid`` at most
 6 rx_clk + 19 core_clk cycles after the rx_clk edge that sampled the last bit
 of the last block of its row, 37.6 ns at 3.1027 ns.
+
+Inside that bound, a block enters its lane FIFO on the fifth rx_clk edge after
+the one that sampled its last bit, and reaches the partition output register
+on the third core_clk edge after that write. The testbench takes that edge as
+cycle 0, since it sees only the pins, and leaves out a row whose write edge
+falls within 2 ps of a core_clk edge.
 
 Bank ports
 ~~~~~~~~~~
@@ -603,15 +666,17 @@ Run             Checks
                 15 invalid headers that keep lock, BIP3 counts, a spacing
                 change, and FIFO flushes at core and rx resets
 ``inphase``     SerDes in phase with zero skew, throughput
-``mode40g``     both octets in 40G, two regenerated marker rows per host lane
-                with their content, spacing and BIP, idle count, a mode change
+``mode40g``     both octets in 40G, a regenerated marker row per host lane
+                after a realignment and after a core reset, with content,
+                spacing and BIP, idle count, a mode change
 ``resets``      each reset alone in mid-traffic and an access right after
 ``gated``       disabled lanes and host lanes through resets and re-enable
 ``bip``         BIP error counts and their clear
 ``relock``      loss and return of block lock on one lane
 ``skew``        one lane beyond the deskew depth
 ``stall``       credit stalls, write-through order, overflow
-``latency``     the bound at the pins in 10G and 40G
+``latency``     the bound at the pins and 14 core cycles from the partition
+                output registers for every block of a row, in 10G and 40G
 ``regs``        every register, strobes, errors and same-cycle collisions,
                 ``ctl_phase`` low in shift mode
 ``vectors``     a case from the reference model in tests/cases/
@@ -696,10 +761,13 @@ queues to 3 entries, the least that drops nothing when two 10G units catch up
 into one pair. The size is now set from the measured figures, given under
 Cells and threshold voltage.
 
-The reset and deskew fixes of r04 added two core cycles to the deskew, so the
-latency budget above is no longer met for the last block of a 40G row (an
-estimated 15 to 16 cycles against 14). It stays open until the deskew gains
-those cycles back.
+The reset and deskew fixes of r04 added two core cycles to the deskew. The
+bench's latency run measured the last block of a 40G row at 15 to 16 cycles
+against 14, and the first block of a row at 12. One cycle came from deskew
+control counting writes a cycle after the grant, the other from the bank's
+read stage ahead of the wrapper's input register. The registered write grant
+and the direct macro inputs of the banks, described under Latency, took both
+back, and the same run now measures 10 to 14.
 
 References
 ----------

@@ -145,10 +145,15 @@ class StreamUnit:
         self.aggregate = []                              # descrambled blocks in stream order
         self.segments = []                               # aggregate index at each stream start
 
+    # A restart after realignment is not a start, so the 40GBASE-R marker cadence runs on.
     def start(self):
         self.descrambler = bits.Descrambler()
-        self.position = 0
         self.segments.append(len(self.aggregate))
+
+    def reset(self):
+        """Unit reset (core reset, CONTROL or HOST_ENABLE): the next block sent opens a marker row."""
+        self.position = 0
+        self.bip = [0, 0, 0, 0]
 
     def push(self, block, marker):
         if marker:
@@ -240,6 +245,7 @@ class Receiver:
                 stream = self.streams[event[1]]
                 if stream.running:
                     stream.running = False
+                self.units[event[1]].reset()
                 continue
             if event[0] == "lock":
                 self.marker_locked[flat] = event[1]

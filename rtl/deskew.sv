@@ -27,6 +27,8 @@ module deskew (
   logic [1319:0] head_block;
   logic [19:0]   head_marker;
   logic [19:0]   head_aged;
+  logic [19:0]   next_valid;
+  logic [19:0]   next_aged;
   logic [19:0]   write_grant;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ingress
@@ -41,6 +43,8 @@ module deskew (
       .head_block  (head_block[66*lane +: 66]),
       .head_marker (head_marker[lane]),
       .head_aged   (head_aged[lane]),
+      .next_valid  (next_valid[lane]),
+      .next_aged   (next_aged[lane]),
       .credit      (lane_credit[lane])
     );
   end
@@ -76,8 +80,6 @@ module deskew (
   end
 
   // BANKS
-  logic [19:0]  write_done;
-  logic [4:0]   write_done_marker;
   logic [19:0]  write_marker;
   logic [4:0]   bank_blocked;
   logic [339:0] read_data;
@@ -93,12 +95,12 @@ module deskew (
       .head_block        (head_block[264*bank +: 264]),
       .head_marker       (head_marker[4*bank +: 4]),
       .head_aged         (head_aged[4*bank +: 4]),
+      .next_valid        (next_valid[4*bank +: 4]),
+      .next_aged         (next_aged[4*bank +: 4]),
       .read_request      (read_request[bank]),
       .read_lane         (read_lane[2*bank +: 2]),
       .read_address      (read_address[6*bank +: 6]),
       .grant             (write_grant[4*bank +: 4]),
-      .write_done        (write_done[4*bank +: 4]),
-      .write_done_marker (write_done_marker[bank]),
       .blocked           (bank_blocked[bank]),
       .read_data         (read_data[68*bank +: 68]),
       .map_update        (map_update[bank]),
@@ -107,11 +109,7 @@ module deskew (
     );
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      write_marker[lane] = write_done[lane] & write_done_marker[lane / 4];
-    end
-  end
+  assign write_marker = write_grant & head_marker;
 
   // CONTROL
   logic [9:0]  running;
@@ -129,7 +127,7 @@ module deskew (
     .sts_marker_lock (sts_marker_lock),
     .cfg_octet_40g   (cfg_octet_40g),
     .cfg_host_enable (cfg_host_enable),
-    .write_done      (write_done),
+    .write_grant     (write_grant),
     .write_marker    (write_marker),
     .map_update      (map_update),
     .map_lane        (map_lane),

@@ -6,12 +6,12 @@ module deskew_bank (
   input  logic [263:0] head_block,      // lane i at [66*i +: 66]
   input  logic [3:0]   head_marker,
   input  logic [3:0]   head_aged,
+  input  logic [3:0]   next_valid,      // head_valid and head_aged of the next cycle
+  input  logic [3:0]   next_aged,
   input  logic         read_request,    // from the issue registers, staged here
   input  logic [1:0]   read_lane,
   input  logic [5:0]   read_address,
-  output logic [3:0]   grant,
-  output logic [3:0]   write_done,      // grant of the previous cycle
-  output logic         write_done_marker,
+  output logic [3:0]   grant,           // lane written in this cycle, from a flop
   output logic         blocked,         // readers must leave this bank alone in the next cycle
   output logic [67:0]  read_data,
   output logic         map_update,
@@ -29,8 +29,8 @@ module deskew_bank (
   end
 
   // READ STAGE
-  // The issue is registered once more beside the bank, so the write grant below is decided
-  // from local flops only.
+  // The issue is registered once more beside the bank. The write grant below takes the issue
+  // itself, a cycle ahead, so the port never sees a read and a write together.
   logic       read_request_q;
   logic [7:0] read_address_q;
 
@@ -47,6 +47,8 @@ module deskew_bank (
   end
 
   // WRITE ARBITRATION
+  // The grant is decided a cycle ahead from the heads, the read stage and the rotation as they
+  // will be, and registered, so the port, the ingress and deskew control all take it from a flop.
   // Aged heads go first so that a write never waits much beyond the guard.
   logic [3:0] aged_heads;
   logic [3:0] candidates;
@@ -54,11 +56,12 @@ module deskew_bank (
   logic [3:0] upper_candidates;
   logic [3:0] pick_source;
   logic [3:0] pick;
+  logic       grant_next;
   logic [1:0] write_lane;
   logic       write_enable;
 
-  assign aged_heads = head_valid & head_aged;
-  assign candidates = (aged_heads != '0) ? aged_heads : head_valid;
+  assign aged_heads = next_valid & next_aged;
+  assign candidates = (aged_heads != '0) ? aged_heads : next_valid;
   assign upper_candidates = candidates & rotate_mask_q;
   assign pick_source = (upper_candidates != '0) ? upper_candidates : candidates;
 
@@ -71,23 +74,28 @@ module deskew_bank (
     end
   end
 
-  assign write_lane = {pick[3] | pick[2], pick[3] | pick[1]};
-  assign write_enable = ~read_request_q & (head_valid != '0);
-  assign grant = write_enable ? pick : 4'b0000;
+  assign grant_next = ~read_request & (next_valid != '0);
 
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
+      grant <= '0;
       rotate_mask_q <= '0;
-    end else if (write_enable) begin
-      rotate_mask_q <= {pick[2] | pick[1] | pick[0], pick[1] | pick[0], pick[0], 1'b0};
+    end else begin
+      grant <= grant_next ? pick : 4'b0000;
+      if (grant_next) begin
+        rotate_mask_q <= {pick[2] | pick[1] | pick[0], pick[1] | pick[0], pick[0], 1'b0};
+      end
     end
   end
+
+  assign write_lane = {grant[3] | grant[2], grant[3] | grant[1]};
+  assign write_enable = grant != '0;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
       blocked <= 1'b0;
     end else begin
-      blocked <= aged_heads != '0;
+      blocked <= (head_valid & head_aged) != '0;
     end
   end
 
@@ -100,12 +108,12 @@ module deskew_bank (
     write_block = '0;
     write_marker = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      write_block = write_block | ({66{pick[lane]}} & head_block[66*lane +: 66]);
-      write_marker = write_marker | (pick[lane] & head_marker[lane]);
+      write_block = write_block | ({66{grant[lane]}} & head_block[66*lane +: 66]);
+      write_marker = write_marker | (grant[lane] & head_marker[lane]);
     end
   end
 
-  // Control keeps a second copy of these pointers, one cycle behind.
+  // Control keeps a second copy of these pointers.
   logic [5:0] write_pointer_q [4];
 
   always_ff @(posedge core_clk) begin
@@ -126,7 +134,10 @@ module deskew_bank (
     end
   end
 
-  sram_256x68 u_ring (
+  // The read stage and the write grant are the memory's input registers, so the wrapper adds none.
+  sram_256x68 #(
+    .INPUT_REGISTER (0)
+  ) u_ring (
     .clk   (core_clk),
     .ce    (read_request_q | write_enable),
     .we    (~read_request_q),
@@ -134,20 +145,6 @@ module deskew_bank (
     .wdata ({1'b0, write_marker, write_block}),
     .rdata (read_data)
   );
-
-  // WRITE REPORT
-  // Control sees each write one cycle late, from these flops beside the bank.
-  always_ff @(posedge core_clk) begin
-    if (!reset_n_q) begin
-      write_done <= '0;
-    end else begin
-      write_done <= grant;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    write_done_marker <= write_marker;
-  end
 
   // MARKER DECODE
   logic        capture_q;

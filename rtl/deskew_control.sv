@@ -5,8 +5,8 @@ module deskew_control (
   input  logic [19:0]   sts_marker_lock,
   input  logic [1:0]    cfg_octet_40g,
   input  logic [9:0]    cfg_host_enable,
-  input  logic [19:0]   write_done,      // flat lane written in the previous cycle
-  input  logic [19:0]   write_marker,    // that write was a marker
+  input  logic [19:0]   write_grant,     // flat lane written this cycle
+  input  logic [19:0]   write_marker,    // that write is a marker
   input  logic [4:0]    map_update,      // per bank
   input  logic [9:0]    map_lane,        // per bank, lane within the bank
   input  logic [29:0]   map_logical,     // per bank, {valid, logical lane}
@@ -115,10 +115,6 @@ module deskew_control (
   end
 
   // RING STATE PER FLAT LANE
-  // Writes are counted one cycle after the bank grants them, and row starts when the reader
-  // reports them, so unread_q is the count of the previous cycle with this cycle's row starts
-  // already taken off. The overrun test pairs each write with the row start of its own cycle
-  // (row_taken_q), which keeps the limit exact at the cost of one cycle of detection.
   logic [5:0]  write_pointer_q [LANES];
   logic [5:0]  read_pointer_q [LANES];
   logic [5:0]  unread_q [LANES];       // written entries not yet in a started row
@@ -129,7 +125,6 @@ module deskew_control (
   logic [19:0] member_q [UNITS];
   logic [19:0] busy;
   logic [19:0] row_taken;
-  logic [19:0] row_taken_q;
   logic [19:0] stop_lanes_q;           // lanes of a stream stopped in the previous cycle
   logic [19:0] overrun;
   logic [19:0] available;
@@ -143,16 +138,12 @@ module deskew_control (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    row_taken_q <= row_taken;
-  end
-
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      overrun[lane] = write_done[lane] & ~row_taken_q[lane] & (unread_q[lane] == COUNT_LIMIT);
+      overrun[lane] = write_grant[lane] & ~row_taken[lane] & (unread_q[lane] == COUNT_LIMIT);
       available[lane] = (unread_q[lane] > 6'd1)
-                        | ((unread_q[lane] == 6'd1) & (write_done[lane] | ~row_taken[lane]))
-                        | (write_done[lane] & ~row_taken[lane]);
+                        | ((unread_q[lane] == 6'd1) & (write_grant[lane] | ~row_taken[lane]))
+                        | (write_grant[lane] & ~row_taken[lane]);
     end
   end
 
@@ -257,7 +248,7 @@ module deskew_control (
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset_n_q) begin
         write_pointer_q[lane] <= '0;
-      end else if (write_done[lane]) begin
+      end else if (write_grant[lane]) begin
         write_pointer_q[lane] <= write_pointer_q[lane] + 6'd1;
       end
     end
@@ -280,10 +271,10 @@ module deskew_control (
       if (!reset_n_q) begin
         unread_q[lane] <= '0;
       end else if (start_lanes[lane]) begin
-        unread_q[lane] <= marker_age_q[lane] + 6'd1 + 6'(write_done[lane]);
-      end else if (write_done[lane] & ~row_taken[lane]) begin
+        unread_q[lane] <= marker_age_q[lane] + 6'd1 + 6'(write_grant[lane]);
+      end else if (write_grant[lane] & ~row_taken[lane]) begin
         unread_q[lane] <= unread_q[lane] + 6'd1;
-      end else if (~write_done[lane] & row_taken[lane]) begin
+      end else if (~write_grant[lane] & row_taken[lane]) begin
         unread_q[lane] <= unread_q[lane] - 6'd1;
       end
     end
@@ -307,7 +298,7 @@ module deskew_control (
                                 & sts_marker_lock[lane];
       if (marker_new[lane]) begin
         marker_age_next[lane] = '0;
-      end else if (write_done[lane] && (marker_age_q[lane] != 6'd63)) begin
+      end else if (write_grant[lane] && (marker_age_q[lane] != 6'd63)) begin
         marker_age_next[lane] = marker_age_q[lane] + 6'd1;
       end else begin
         marker_age_next[lane] = marker_age_q[lane];

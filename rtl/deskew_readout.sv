@@ -20,7 +20,7 @@ module deskew_readout (
 );
 
   localparam int UNITS = mlg_pkg::HOST_LANES;
-  localparam int STAGES = 4;
+  localparam int STAGES = 3;
 
   // LOCAL RESET
   logic reset_n_q;
@@ -31,8 +31,8 @@ module deskew_readout (
   end
 
   // READ PIPELINE
-  // Bank data is on read_data four cycles after the issue registers, one of them the bank's
-  // own read stage.
+  // Bank data is on read_data three cycles after the issue registers: the bank's read stage,
+  // the macro and the memory's output register.
   logic       a_valid_q [STAGES];
   logic [3:0] a_unit_q [STAGES];
   logic [4:0] a_bank_q [STAGES];

@@ -5,11 +5,13 @@ module lane_ingress (
   input  logic        in_valid,
   input  logic [65:0] in_block,
   input  logic        in_marker,
-  input  logic        grant,
+  input  logic        grant,         // registered beside the bank
   output logic        head_valid,
   output logic [65:0] head_block,
   output logic        head_marker,
   output logic        head_aged,     // head has waited 5 or more cycles
+  output logic        next_valid,    // head_valid and head_aged of the next cycle
+  output logic        next_aged,
   output logic        credit
 );
 
@@ -31,13 +33,14 @@ module lane_ingress (
 
   assign head_keep = head_valid & ~grant;
   assign tail_load = in_valid & (head_keep ^ tail_valid);
+  assign next_valid = head_keep | tail_valid | in_valid;
 
   // HEAD ENTRY
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= head_keep | tail_valid | in_valid;
+      head_valid <= next_valid;
     end
   end
 
@@ -83,6 +86,7 @@ module lane_ingress (
   // Five cycles of wait, the blocked flag and two issue stages let an aged head win its
   // bank no later than its eighth cycle of waiting.
   assign head_aged = head_valid & wait_count[2] & (wait_count[1] | wait_count[0]);
+  assign next_aged = head_keep & wait_count[2];
 
   // CREDIT RETURN
   always_ff @(posedge core_clk) begin

@@ -1,5 +1,7 @@
-// 256 x 68 single-port memory built from two fakeram7_256x34 macros, with registered inputs and output.
-module sram_256x68 (
+// 256 x 68 single-port memory built from two fakeram7_256x34 macros, with a registered output and optionally registered inputs.
+module sram_256x68 #(
+  parameter bit INPUT_REGISTER = 1      // 0 where the caller drives the inputs from its own flops
+) (
   input  logic        clk,
   input  logic        ce,
   input  logic        we,
@@ -14,11 +16,18 @@ module sram_256x68 (
   logic [7:0]  addr_q;
   logic [67:0] wdata_q;
 
-  always_ff @(posedge clk) begin
-    ce_q <= ce;
-    we_q <= we;
-    addr_q <= addr;
-    wdata_q <= wdata;
+  if (INPUT_REGISTER) begin : g_input_register
+    always_ff @(posedge clk) begin
+      ce_q <= ce;
+      we_q <= we;
+      addr_q <= addr;
+      wdata_q <= wdata;
+    end
+  end else begin : g_input_direct
+    assign ce_q = ce;
+    assign we_q = we;
+    assign addr_q = addr;
+    assign wdata_q = wdata;
   end
 
   // MACROS

@@ -20,6 +20,9 @@ package callisto_mlg_tb_pkg;
   localparam int LEAD_IN_ROWS = 320;
   localparam int AM40_LANE_SPACING = 16384;
 
+  // Core cycles from the partition output register to the host register
+  localparam int LATENCY_CYCLES = 14;
+
   // Marker recognition script: near-miss markers, and a valid pair closer than a spacing
   localparam int NEAR_MARKERS = 140;
   localparam int PAIR_FIRST = 150;
@@ -509,6 +512,12 @@ package callisto_mlg_tb_pkg;
     logic [57:0] rx_scrambler [10];
     bit     latency_check [10];
     real    latency_max [10];
+    real    arrival_time;                 // host register edge of the block being checked
+    real    rx40_time [10][HOST_RING];
+    int     cycles_min [10][8];           // per block of a row
+    int     cycles_max [10][8];
+    int     cycles_rows [10][8];
+    int     cycles_skipped [10];
     logic [19:0] slot_lanes [10];
 
     block_t rx40_ring [10][HOST_RING];
@@ -625,7 +634,7 @@ package callisto_mlg_tb_pkg;
         end
       end
       if (latency_check[slot]) begin
-        check_latency(slot, int'(entry.row));
+        check_latency(slot, entry);
       end
       chk_expect[slot] = index + 1;
       chk_last_index[slot] = index;
@@ -634,10 +643,12 @@ package callisto_mlg_tb_pkg;
       chk_last_time[slot] = $realtime;
     endfunction
 
-    function void check_latency(int slot, int row);
+    function void check_latency(int slot, record_t entry);
       real last_bit;
       real latency;
       real bound;
+      int row;
+      row = int'(entry.row);
       last_bit = 0.0;
       for (int f = 0; f < 20; f++) begin
         if (slot_lanes[slot][f]) begin
@@ -655,6 +666,54 @@ package callisto_mlg_tb_pkg;
         fail($sformatf("slot %0d: row %0d left %0.3f ns after its last bit, bound %0.3f ns", slot, row, latency,
                        bound));
       end
+      check_cycles(slot, entry, last_bit);
+    endfunction
+
+    // Core cycles from the row's last block in a partition output register to
+    // this block in its host register. That partition cycle is the third
+    // core_clk edge after the rx_clk edge that writes the block into its lane
+    // FIFO, five rx_clk cycles after the edge that sampled its last bit. A row
+    // whose write edge lies within 2 ps of a core_clk edge is left out, because
+    // the simulator then decides the order of the two.
+    function void check_cycles(int slot, record_t entry, real last_bit);
+      real position;
+      real row_edge;
+      int block;
+      int cycles;
+      position = (last_bit + 5.0 * rx_period) / core_period + 0.5;
+      if (position - $floor(position) < 0.002 / core_period || $ceil(position) - position < 0.002 / core_period) begin
+        cycles_skipped[slot]++;
+        return;
+      end
+      row_edge = ($floor(position) + 2.5) * core_period;
+      cycles = $rtoi((arrival_time - row_edge) / core_period + 0.5);
+      block = (slot < 8 && rx_octet_40g[slot / 4]) ? int'(entry.pos % 8) : int'(entry.pos % 2);
+      if (cycles_rows[slot][block] == 0 || cycles < cycles_min[slot][block]) cycles_min[slot][block] = cycles;
+      if (cycles_rows[slot][block] == 0 || cycles > cycles_max[slot][block]) cycles_max[slot][block] = cycles;
+      cycles_rows[slot][block]++;
+      if (cycles > LATENCY_CYCLES) begin
+        fail($sformatf("slot %0d: block %0d of row %0d on its host lane %0d core cycles after the partitions, bound %0d",
+                       slot, block, int'(entry.row), cycles, LATENCY_CYCLES));
+      end
+    endfunction
+
+    function void reset_cycles(int slot);
+      cycles_skipped[slot] = 0;
+      for (int b = 0; b < 8; b++) cycles_rows[slot][b] = 0;
+    endfunction
+
+    // Every block of the row must have been measured often enough.
+    function void report_cycles(int slot, int blocks, string what);
+      for (int b = 0; b < blocks; b++) begin
+        if (cycles_rows[slot][b] < 20) begin
+          fail($sformatf("%s stream %0d: block %0d of a row measured in %0d rows only", what, slot, b,
+                         cycles_rows[slot][b]));
+        end else begin
+          note($sformatf("%s stream %0d: block %0d of a row on its host lane %0d to %0d core cycles after the partitions (%0d rows)",
+                         what, slot, b, cycles_min[slot][b], cycles_max[slot][b], cycles_rows[slot][b]));
+        end
+      end
+      note($sformatf("%s stream %0d: %0d blocks left out at a tie of clock edges", what, slot, cycles_skipped[slot]));
     endfunction
 
     // REPLAY
@@ -861,6 +920,7 @@ package callisto_mlg_tb_pkg;
           return;
         end
         rx40_head[h]++;
+        arrival_time = rx40_time[h][(rx40_head[h] - 1) % HOST_RING];
         receive_40g_block(m, h, rx40_ring[h][(rx40_head[h] - 1) % HOST_RING]);
         rx40_turn[m] = (rx40_turn[m] + 1) % 4;
       end
@@ -869,6 +929,7 @@ package callisto_mlg_tb_pkg;
     function void receive(int h, block_t blk);
       logic [2:0] am;
       host_blocks[h]++;
+      arrival_time = $realtime - core_period / 2.0;
       credit_out[h]--;
       if (credit_out[h] < 0) begin
         fail($sformatf("host lane %0d: block sent without a credit", h));
@@ -890,6 +951,7 @@ package callisto_mlg_tb_pkg;
       if (h < 8 && rx_octet_40g[h / 4]) begin
         if (!ring_overflow($sformatf("host lane %0d", h), rx40_count[h] - rx40_head[h], HOST_RING)) begin
           rx40_ring[h][rx40_count[h] % HOST_RING] = blk;
+          rx40_time[h][rx40_count[h] % HOST_RING] = arrival_time;
           rx40_count[h]++;
         end
         drain_40g(h / 4);
@@ -1676,6 +1738,18 @@ module callisto_mlg_tb;
       bench.random_skews(3094);
       bench.random_phases();
     end
+
+    // Run settings, for the run record
+    bench.note($sformatf("rx_clk period %0.4f ns, %0.1f ppm from 322.265625 MHz against core_clk at %0.4f ns",
+                         bench.rx_period, 1.0e6 * (bench.core_period / bench.rx_period / 0.322265625 - 1.0),
+                         bench.core_period));
+    for (int p = 0; p < 4; p++) bench.note($sformatf("rx_clk%0d first rising edge at %0.3f ns", p, bench.rx_phase[p]));
+    for (int l = 0; l < 20; l++) begin
+      automatic int flat = bench.logical_to_flat[l];
+      bench.note($sformatf("logical lane %0d on flat lane %0d, skew %0d bits, %0.2f ns", l, flat, bench.skew_bits[flat],
+                           bench.skew_bits[flat] * bench.rx_period / 16.0));
+    end
+    bench.note($sformatf("marker spacing %0d blocks", bench.spacing_blocks));
     start_watchdog(in_phase ? 40000.0 : 100000.0);
     start_bench();
     bring_up(8, 0, 32'hFFFFF);
@@ -1691,6 +1765,10 @@ module callisto_mlg_tb;
     rate = real'(total) / ($realtime - start_time);
     $display("FIGURE %s %0.4f", figure, rate);
     bench.note($sformatf("%0d source blocks in %0.1f ns", total, $realtime - start_time));
+    for (int s = 0; s < 10; s++) begin
+      bench.note($sformatf("host lane %0d: %0d source blocks in the window, %0d blocks checked in order, %0d stream starts",
+                           s, bench.source_count(s) - count_start[s], bench.chk_matched[s], bench.chk_jumps[s]));
+    end
     if (rate < MIN_GBLOCKS_PER_S) begin
       bench.fail($sformatf("%s %0.4f below %0.3f", figure, rate, MIN_GBLOCKS_PER_S));
     end
@@ -1883,6 +1961,44 @@ module callisto_mlg_tb;
     bench.note($sformatf("%s: %0d BIP-checked markers on every host lane of octets %b", what, rows, octets));
   endtask
 
+  // Logical lanes 3 and 11 lose block lock between the start row and the next
+  // marker row, so both 40G streams stop and realign. The restart is not a
+  // start: the host monitors keep their marker counts through the stop, and the
+  // next row must come exactly 16384 blocks sent after the start row.
+  task automatic realign_40g();
+    int jumps [10];
+    logic [19:0] flats;
+    logic [9:0] affected;
+    flats = bench.flat_mask(bench.logical_to_flat[3]) | bench.flat_mask(bench.logical_to_flat[11]);
+    affected = bench.slots_of(flats);
+    if (affected != 10'h011) bench.fail($sformatf("40G realignment: lanes 3 and 11 feed slots %b", affected));
+    for (int h = 0; h < 8; h++) begin
+      if (!bench.rx40_bip_valid[h] || bench.rx40_bip_checked[h] != 0) begin
+        bench.fail($sformatf("40G realignment: host lane %0d is not between its first two marker rows", h));
+      end
+    end
+
+    bench.open_gap(affected, flats);
+    for (int f = 0; f < 20; f++) if (flats[f]) bench.send_bad_headers(f, 1'b1);
+    #(1300.0);
+    expect_reg(REG_ALIGNED, 32'h300, "40G realignment");
+    for (int f = 0; f < 20; f++) if (flats[f]) bench.send_bad_headers(f, 1'b0);
+    bench.open_gap(affected, flats);
+    bench.snapshot_jumps(jumps);
+    wait_restart(affected, jumps, 16000.0, "40G realignment");
+    bench.close_gap(affected);
+    expect_reg(REG_ALIGNED, 32'h311, "40G realignment");
+    expect_reg(REG_ALIGN_LOSS, 32'(affected), "40G realignment");
+    reg_write(REG_ALIGN_LOSS, 32'(affected));
+    for (int h = 0; h < 8; h++) begin
+      if (bench.rx40_bip_checked[h] != 0) begin
+        bench.fail($sformatf("40G realignment: host lane %0d sent a marker row at the restart", h));
+      end
+    end
+    bench.note($sformatf("40G realignment: host lane 0 restarted %0d blocks after its start row",
+                         bench.rx40_since_marker[0]));
+  endtask
+
   task automatic run_mode40g();
     logic [9:0] live;
     int no_errors [20];
@@ -1892,7 +2008,7 @@ module callisto_mlg_tb;
     bench.random_phases();
     bench.tx_octet_40g[0] = 1'b1;
     bench.tx_octet_40g[1] = 1'b1;
-    start_watchdog(280000.0);
+    start_watchdog(340000.0);
     start_bench();
     bring_up(4, 3, 32'hFFFFF);
     live = 10'b11_0001_0001;
@@ -1914,9 +2030,13 @@ module callisto_mlg_tb;
     expect_reg(REG_ALIGNED, 32'h311, "40G");
     expect_reg(REG_ALIGN_LOSS, 32'h0, "40G");
 
-    // Two regenerated marker rows past the start row on every host lane of
-    // both octets. A row comes every 16384 blocks of a host lane, about 105 us.
-    wait_am40_checked(2'b11, 2, 240000.0, "40G marker rows");
+    // A marker row past a realignment on every host lane of both octets, then
+    // a core reset between rows, which starts a fresh cadence with a marker
+    // row. A row comes every 16384 blocks of a host lane, about 105 us.
+    realign_40g();
+    wait_am40_checked(2'b11, 1, 150000.0, "40G marker row after the restart");
+    core_reset_case("core reset in 40G");
+    wait_am40_checked(2'b11, 2, 150000.0, "40G marker row after the core reset");
     check_flowing(live, 800.0, "40G after two marker rows");
     expect_reg(REG_ALIGNED, 32'h311, "40G marker rows");
     expect_reg(REG_ALIGN_LOSS, 32'h0, "40G marker rows");
@@ -2445,6 +2565,8 @@ module callisto_mlg_tb;
     // 10G streams 0 and 5 alone, on flat lanes 0 and 5 and on 12 and 17, one
     // lane in each bank but bank 2.
     bring_up(4, 0, 32'(bench.flat_mask(0) | bench.flat_mask(5) | bench.flat_mask(12) | bench.flat_mask(17)));
+    bench.reset_cycles(0);
+    bench.reset_cycles(5);
     bench.latency_check[0] = 1'b1;
     bench.latency_check[5] = 1'b1;
     wait_started(10'h021, 16000.0, "10G start");
@@ -2455,6 +2577,7 @@ module callisto_mlg_tb;
     for (int s = 0; s < 10; s += 5) begin
       bench.note($sformatf("10G latency of stream %0d at most %0.3f ns, bound %0.3f ns", s, bench.latency_max[s],
                      6.0 * bench.rx_period + 19.0 * bench.core_period));
+      bench.report_cycles(s, 2, "10G");
     end
 
     // 40G stream of octet 0 alone.
@@ -2469,12 +2592,14 @@ module callisto_mlg_tb;
     switch_octet(0, 1'b1, 32'h1);
     bench.slot_lanes[0] = octet_lanes;
     bench.latency_max[0] = 0.0;
+    bench.reset_cycles(0);
     bench.latency_check[0] = 1'b1;
     wait_started(10'h001, 10000.0, "40G start");
     bench.close_gap(10'h001);
     #(3000.0);
     bench.note($sformatf("40G latency at most %0.3f ns, bound %0.3f ns", bench.latency_max[0],
                    6.0 * bench.rx_period + 19.0 * bench.core_period));
+    bench.report_cycles(0, 8, "40G");
   endtask
 
   // REGISTERS

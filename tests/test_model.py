@@ -213,6 +213,30 @@ def test_40g_markers_every_16384_blocks():
     assert received[1:] == non_idle(source)[1:len(received)]
 
 
+def test_40g_marker_cadence_runs_on_across_a_restart():
+    rng = random.Random(11)
+    unit = StreamUnit(0, [0, 1, 2, 3])
+    unit.start()
+    scrambler = bits.Scrambler()
+    for index in range(4 * bits.AM40_SPACING + 3000):
+        if index == 5000:
+            unit.start()
+        block = bits.IDLE_BLOCK if rng.random() < 0.2 else bits.data_block(rng.getrandbits(64))
+        unit.push(scrambler.block(block), False)
+    for host in range(4):
+        rows = [position for position, block in enumerate(unit.host[host]) if bits.am40_lane(block) is not None]
+        assert rows == [0, bits.AM40_SPACING]
+
+    # a unit reset starts a new cadence at the next block
+    sent = [len(unit.host[host]) for host in range(4)]
+    unit.reset()
+    unit.start()
+    unit.push(scrambler.block(bits.IDLE_BLOCK), False)
+    for host in range(4):
+        assert bits.am40_lane(unit.host[host][sent[host]]) == host
+        assert bits.marker_bip(unit.host[host][sent[host]]) == 0
+
+
 # MARKER EXPIRY
 def relock_case(expiry):
     # logical lane 0 leads lane 1 by 47 blocks and loses block lock after the start
