@@ -183,9 +183,11 @@ check-floorplan:
 	done
 
 # HAND-OFF VIEWS
-# Each level's views for integration, from its routed database: GDS, LEF,
-# Liberty for each corner (written one corner a session), the netlist, SPEF,
-# the SDC of both modes and the pin order.
+# Each level's views for integration, from its routed database: the
+# database, GDS, LEF, Liberty for each corner (written one corner a session),
+# the netlist, SPEF, the SDC of both modes and the pin order. The pin orders
+# are also kept in doc/pins/ as generated files, and the top's Gray-bus
+# report goes with its views.
 HANDOFF = build/handoff
 LEVELS = lane_rx callisto_mlg
 
@@ -193,12 +195,14 @@ handoff_level = \
   $(MAKE) VIEW_SOURCE=6_final $(1)-views && \
   PIN_SOURCE=6_final PIN_FILE=$(CURDIR)/build/$(1)/views/$(1)_pins.csv \
     $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_pin_order.tcl RUN_LOG_NAME_STEM=pin_order && \
-  mkdir -p $(HANDOFF)/$(1) && \
+  mkdir -p $(HANDOFF)/$(1) doc/pins && \
+  cp $(call results,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb && \
   cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
   cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
   cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
   cp build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib \
     build/$(1)/views/$(1)_typical.lib build/$(1)/views/$(1)_pins.csv $(HANDOFF)/$(1)/ && \
+  cp build/$(1)/views/$(1)_pins.csv doc/pins/$(1)_pins.csv && \
   cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 
 .PHONY: handoff lane_rx-handoff callisto_mlg-handoff
@@ -209,6 +213,20 @@ lane_rx-handoff:
 
 callisto_mlg-handoff:
 	$(call handoff_level,callisto_mlg)
+	$(MAKE) gray-bus-report
+	cp $(GRAY_REPORT) $(HANDOFF)/callisto_mlg/
+
+# GRAY-BUS REPORT
+# The 40 pointer buses of the routed top at both corners, from the own
+# checks' flat sessions. GRAY_RUN names the run that made the database.
+GRAY_RUN ?=
+GRAY_REPORT = doc/gray_bus_report.txt
+
+.PHONY: gray-bus-report
+gray-bus-report:
+	python3 scripts/own_checks.py callisto_mlg --only gray_bus $(if $(GRAY_RUN),--run $(GRAY_RUN)) \
+	  --out build/own_checks/gray_bus
+	cp build/own_checks/gray_bus/callisto_mlg/gray_bus.txt $(GRAY_REPORT)
 
 # SIGN-OFF
 # Every level from the RTL to GDS, then signoff on each level in every mode

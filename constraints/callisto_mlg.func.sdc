@@ -62,7 +62,6 @@ foreach partition {0 1 2 3} {
   set rx_outside [at_mean_arrival rx_clk$partition]
   set_input_delay {*}$rx_outside -max 1400 [get_ports rx_data$partition*]
   set_input_delay {*}$rx_outside -min 200 [get_ports rx_data$partition*]
-  set_input_delay {*}$rx_outside 0 [get_ports rx_rst_n$partition]
 }
 
 # SCAN PORTS
@@ -94,7 +93,11 @@ foreach partition {0 1 2 3} {
 # ASYNCHRONOUS RESETS
 # Each reset pin is asynchronous and reaches only the first stage of the
 # reset synchronizers, here and in the partitions, so it is bounded like a
-# crossing.
-set_input_delay {*}$core_outside 0 [get_ports {core_rst_n axi_aresetn}]
+# crossing. The bound counts from the pin, since a reset's arrival has no
+# relation to the clock tree's insertion.
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n axi_aresetn}]
+foreach partition {0 1 2 3} {
+  set_input_delay -clock rx_clk$partition 0 [get_ports rx_rst_n$partition]
+}
 set_max_delay 700 -ignore_clock_latency -from [get_ports {core_rst_n axi_aresetn rx_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n axi_aresetn rx_rst_n*}]

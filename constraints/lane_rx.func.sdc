@@ -56,8 +56,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # ASYNCHRONOUS RESETS
 # Each reset pin is asynchronous and reaches only the first stage of its
-# reset synchronizer, so it is bounded like a crossing.
-set_input_delay {*}$rx_outside 0 [get_ports rx_rst_n]
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# reset synchronizer, so it is bounded like a crossing. The bound counts from
+# the pin, since a reset's arrival has no relation to the clock tree's
+# insertion.
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 700 -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}]
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]

@@ -79,12 +79,14 @@ foreach iterm $sram_pins {
 }
 
 # TRUNK
-# Repeaters at equal steps of at most 60 um from the pin to the middle of
-# the die.
+# Repeaters at equal steps of at most 95 um from the pin to the middle of
+# the die. At 60 um steps (r09) each BUFx12 stage took about 40 ps at SS,
+# almost all of it the buffer's own delay, so the longer step takes two
+# stages and about 60 ps out of every core_clk sink's insertion.
 set middle [expr { ($core_west + $core_east) / 2.0 }]
 set span [expr { $core_east - $core_west }]
 set start [expr { $core_west + 1.0 }]
-set steps [expr { int(ceil(($middle - $start) / 60.0)) }]
+set steps [expr { int(ceil(($middle - $start) / 95.0)) }]
 set net $clock_net
 set trunk_nets {}
 set trunk_positions {}
@@ -151,12 +153,28 @@ foreach iterm $leaf_pins {
 
 # EARLY SINKS
 # Clock gates take the branch net ahead of their tap, which absorbs the gate,
-# so their registers arrive with the tap's own. Each partition pin gets a
-# buffer of its own next to it on that branch net, so the partition's own
-# insertion runs in parallel with the top's leaf tree.
+# so their registers arrive with the tap's own. A gate of at most 500
+# registers gets a tree one level shallower than a tap's, and its registers
+# ran 10 to 20 ps ahead of the earliest tap's in r09, so it is fed through a
+# BUFx12 of its own beside it. On the tap net instead (r11a), the tree
+# builder split each such tap's registers onto a tree a level deeper, and
+# both came out late. Each partition pin gets a buffer of its own next to it
+# on the branch net, so the partition's own insertion runs in parallel with
+# the top's leaf tree.
+set fed_gates 0
 foreach iterm $early_pins {
   set tap [nearest_entry [pin_x $iterm] $tap_positions]
-  $iterm connect [lindex [lindex $level_nets $tap] 1]
+  set branch_net [lindex [lindex $level_nets $tap] 1]
+  set gate [$iterm getInst]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if { [llength [$gated_net getITerms]] <= 501 } {
+    set location [$gate getLocation]
+    set name clock_gate_feed_$fed_gates
+    set branch_net [trunk_buffer $name [expr { [lindex $location 0] / double($dbu) }] \
+      [expr { [lindex $location 1] / double($dbu) }] $branch_net]
+    incr fed_gates
+  }
+  $iterm connect $branch_net
 }
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
@@ -214,19 +232,20 @@ foreach inst [list $divider $inverter $mux] {
 replace_cell [$inverter getName] INVx4_ASAP7_75t_L
 [$divider findITerm CLK] connect [lindex $trunk_nets 0]
 
-# In shift mode the mux passes core_clk. Its bypass input is taken from a
-# later trunk repeater, which stands in for the divider's clock-to-output and
+# In shift mode the mux passes core_clk. Its bypass input is taken from the
+# second trunk repeater, which stands in for the divider's clock-to-output and
 # the inverter, so that ctl_clk arrives at about the same time in both modes.
-set bypass_stage 2
+set bypass_stage 1
 set bypass_net [trunk_buffer clock_ctl_bypass [lindex $trunk_positions $bypass_stage] \
   [expr { $trunk_y - 2.0 }] [lindex $trunk_nets $bypass_stage]]
 $bypass_pin connect $bypass_net
 
 # The ctl_clk registers sit at the west end, next to the entry, and a local
-# tree alone would clock them about 250 ps ahead of the core_clk registers.
-# Five BUFx4 at the root bring them to about 390 ps, under the 420 ps limit,
-# which leaves more slack on the status reads into ctl_clk and less hold to
-# repair on the paths out of it.
+# tree alone would clock them about 200 ps ahead of the core_clk registers.
+# Three BUFx4 at the root, about 25 ps each, keep them about 130 ps ahead,
+# as in r09 with five before the trunk was shortened, which leaves more
+# slack on the status reads into ctl_clk and less hold to repair on the paths
+# out of it.
 set ctl_net [[$mux findITerm Y] getNet]
 set ctl_loads {}
 foreach iterm [$ctl_net getITerms] {
@@ -239,7 +258,7 @@ foreach iterm $ctl_loads {
 }
 set ::trunk_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set net $ctl_net
-for { set index 0 } { $index < 5 } { incr index } {
+for { set index 0 } { $index < 3 } { incr index } {
   set net [trunk_buffer clock_ctl_$index [expr { $entry_x + 4.0 * $index }] [expr { $trunk_y + 2.0 }] $net]
 }
 set ::trunk_buffer_master $buffer_master
@@ -268,6 +287,7 @@ global_connect
 # the argument on spaces and a Tcl list would brace the escaped names.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
-utl::info FLW 834 "clock_tree: [llength $tap_nets] taps, [llength $early_pins] early sinks,\
+utl::info FLW 834 "clock_tree: [llength $tap_nets] taps, [llength $early_pins] clock gates\
+  ($fed_gates through a feed buffer),\
   [llength $partition_pins] partition pins, [llength $leaf_pins] leaf sinks,\
   [llength $tree_nets] nets for the tree builder"

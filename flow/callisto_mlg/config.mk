@@ -69,6 +69,13 @@ export CTS_SETUP_SLACK_MARGIN = 40
 # 70 to 82 ps), which the timer applies at the fast corner too.
 export CTL_HOLD_ALLOWANCE = 75
 
+# Slew and load are repaired to 80% of the library limits. In r09 the
+# extracted slew on the configuration nets from the register block to the
+# partitions reached 0.38 ns against 320 ps, where the estimates that the
+# repairs saw were under the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # GLOBAL ROUTE
 # The flow's repair at global route took over 25 minutes on the first routed
 # top (r07) with about 600 setup endpoints failing after the tree, without

@@ -246,6 +246,15 @@ proc latencies { pin edge side } {
   return $found
 }
 
+# A clock divider's clock pin is the source of its divided clock, whose own
+# insertion limit forces it early. FLAT_DIVIDERS names these registers, which
+# are held to the insertion limit but kept out of the skew.
+set divider_patterns {}
+if { [info exists ::env(FLAT_DIVIDERS)] } {
+  set divider_patterns $::env(FLAT_DIVIDERS)
+}
+set dividers {}
+
 set late {}
 set early {}
 set macro_pins {}
@@ -265,6 +274,16 @@ foreach pin [sta::all_registers -clock_pins] {
     incr unclocked
     continue
   }
+  set divider 0
+  foreach pattern $divider_patterns {
+    if { [string match $pattern $name] } {
+      set divider 1
+    }
+  }
+  if { $divider } {
+    dict set dividers $name $pin_late
+    continue
+  }
   dict for {clock time} $pin_late {
     dict set late $name $clock $time
   }
@@ -277,6 +296,22 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 figure sinks all $sinks
 figure sinks unclocked $unclocked
+foreach pattern $divider_patterns {
+  set matched 0
+  dict for {name times} $dividers {
+    if { [string match $pattern $name] } {
+      set matched 1
+    }
+  }
+  if { !$matched } {
+    fail "no clocked register pin matches the divider $pattern"
+  }
+}
+dict for {name times} $dividers {
+  dict for {clock time} $times {
+    figure clock $clock divider [ps $time] $name
+  }
+}
 
 set clocks {}
 dict for {pin times} $late {
