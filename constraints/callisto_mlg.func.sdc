@@ -28,6 +28,10 @@ set_timing_derate -late 1.05
 # The SRAM macro has a typical view only, so its delays get 10% each way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x34]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x34]
+# Its setup and hold checks grow by 10% in both analyses, since either
+# could be larger at the other corners.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_256x34]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_256x34]
 
 # PORT LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began. Each
 finding was worked through as a concrete failing case, and the plan was fixed
 before the RTL was written. Rows 11 to 14 were found on a second reading of
 the fixed plan and are fixed in the specification (doc/plan.rst and
-doc/interface.rst).
+doc/interface.rst). Rows 17 to 19 come from a review of the deskew latency
+change, by a reviewer who read only the requirements and the changed plan.
 
 The last column names the test or run that covers each row. Bench runs are the
 top testbench's ``+test=NAME`` runs. The insertion and skew script, the
@@ -188,3 +189,33 @@ under ``make model``. Flow results are in runs/.
        already did this.
      - bench ``mode40g``: the spacing and BIP of the first row after a
        realignment, and a fresh row after a core reset
+   * - 17
+     - The deskew latency change leaves 40G rows with insertion over budget.
+       An idle in the first slot of a cycle goes out alone in the next
+       cycle, a regenerated marker row takes two cycles, and eight removed
+       MLG markers can put eight idles into one row. The last block of a
+       40G row then leaves 14 to 16 cycles after cycle 0 with one insertion
+       or a marker row, and 25 with eight idles.
+     - high
+     - Open. Send an inserted idle in the free slot of the cycle that
+       triggers it, insert at most one idle an 8-block row and carry the
+       rest of the debt, and send a marker row four wide; then add these
+       cases to bench ``latency``.
+     - None yet; worked through a unit bench of ``stream_unit`` outside the
+       project. Bench ``latency`` covers rows without these events
+   * - 18
+     - The macro's setup and hold come from its typical view, but the SDC
+       derated only its delays, so its checks were taken as they are at
+       every corner. The deskew macro inputs now come through a select.
+     - low
+     - The SDC grows the macro's setup and hold checks by 10% in both
+       analyses.
+     - signoff ``slack`` and the own flat timing, from r12 on
+   * - 19
+     - The plan still said that every memory wrapper registers its inputs
+       and that the pair channel holds the wrapper's registers, which no
+       longer holds for the deskew pairs.
+     - low
+     - Restated for both kinds of pair in Floorplan and in Cells and
+       threshold voltage.
+     - Review only

@@ -328,8 +328,10 @@ Channels and the macro row
 - Channels between partitions are 12 um wide, the most the requirements
   allow. They keep the partitions apart and leave rows for top buffers.
 - In each pair one macro is mirrored, so that both face their pins into a
-  shared channel of at least 14 um. The channel holds the wrapper's
-  registers and hold buffers. A pair is 8.93 + 14 + 8.93 = 31.9 um wide.
+  shared channel of at least 14 um. The channel holds the hold buffers and
+  the flops that drive the macro pins: the wrapper's input registers in an
+  elastic pair, and the bank's read stage and write grant in a deskew pair,
+  whose data and address then pass a 4:1 select on the way in. A pair is 8.93 + 14 + 8.93 = 31.9 um wide.
 - Ten pairs take 319 um of the 336 um between the end margins, which leaves
   about 1.9 um between neighbouring pairs. Every gap under 14 um gets a
   placement blockage, because rows there get no taps.
@@ -541,9 +543,18 @@ Cycle  Stage
 13     last block of a 40G row (8 blocks at two a cycle: 10, 11, 12, 13)
 =====  ===============================================
 
-An idle inserted ahead of a block takes that block's slot, so the block and
-the rest of its row leave one cycle later. The worst cases are therefore 12
-for a 10G row and 14 for a 40G row.
+An idle inserted ahead of a 10G block takes that block's slot, so the block
+and the rest of its row leave one cycle later, at worst 12. The 40G stream
+units do not yet meet the budget when they insert. An idle that falls in the
+first slot of a cycle goes out alone in the next cycle and costs two cycles,
+a regenerated marker row costs two, and the debt of eight removed markers can
+put eight idles into one row. The last block of a 40G row then leaves 14 to
+16 cycles after cycle 0 with one insertion or a marker row, and 25 with
+eight idles (worked through the stream unit cycle by cycle, not yet run on
+the bench). The fix is to send an inserted idle in the free slot of the
+cycle that triggers it, to insert at most one idle an 8-block row and carry
+the rest of the debt, and to send a marker row four wide. Until then the
+budget holds for rows without insertion (10 to 13) and for 10G rows.
 
 Each bank decides its write grant a cycle ahead, from the ingress heads and
 the read issue as they will be in the next cycle, and registers it. Deskew
@@ -557,7 +568,7 @@ the write-through is required.
 
 At the ports the partition adds its own bound. A block leaves ``lane_valid``
 at most 6 rx_clk plus 5 core_clk cycles after the rx_clk edge that sampled
-its last bit. At the pins a block therefore leaves on ``host_valid`` at most
+its last bit. At the pins a block of such a row therefore leaves on ``host_valid`` at most
 6 rx_clk + 19 core_clk cycles after the rx_clk edge that sampled the last bit
 of the last block of its row, 37.6 ns at 3.1027 ns.
 
@@ -609,10 +620,13 @@ cells, which made the block about 4 x 26,000 + 17,000 = 121,000 cells and 20
 macros. The first full synthesis measured 82,989 cells of top logic, buffers
 and ties aside, and the top's size is set at 83,000 from that figure.
 
-The table gives both. The measured column is a synthesis of the same RTL
-with the unit hierarchy kept, buffers, ties and macros aside. Kept
-boundaries stop some optimization, so its total is 88,433, and the flat
-synthesis that the flow uses gives 82,989.
+The table gives both. The measured column is a synthesis of the RTL as it
+stood before the deskew latency change (commit 32c3dc3), with the unit
+hierarchy kept, buffers, ties and macros aside. Kept boundaries stop some
+optimization, so its total is 88,433, and the flat synthesis that the flow
+uses gives 82,989. The latency change took 988 cells out of the deskew,
+mostly the deskew wrappers' input registers, and the flat count is now
+82,001.
 
 ======================  =======  ========
 Top unit                Planned  Measured
@@ -633,7 +647,8 @@ lanes has 2 x 67 bits of ingress staging. Every stream unit holds a block
 pipeline, two 58-bit scrambler states and an input queue, 8 entries with two
 write slots in the two units that can carry a 40G row and 2 entries in the
 others. Each elastic pair has a write queue of 3 entries a host lane, and
-each memory wrapper registers its inputs and outputs. The function is as
+each memory wrapper registers its outputs, the elastic wrappers their inputs
+as well. The function is as
 specified, and the size follows from it.
 
 Placed and routed (r09, r06), the block holds 222,038 standard cells and 20
