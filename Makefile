@@ -216,6 +216,13 @@ callisto_mlg-handoff:
 	$(MAKE) gray-bus-report
 	cp $(GRAY_REPORT) $(HANDOFF)/callisto_mlg/
 
+# WORKLOAD ON THE ROUTED NETLISTS
+# The bench's workload run at zero delay on both levels' routed netlists.
+.PHONY: gate-workload
+gate-workload:
+	python3 tests/workload/run_gate_workload.py --top $(call results,callisto_mlg)/6_final.v \
+	  --partition $(call results,lane_rx)/6_final.v --work build/workload_gate
+
 # GRAY-BUS REPORT
 # The 40 pointer buses of the routed top at both corners, from the own
 # checks' flat sessions. GRAY_RUN names the run that made the database.

@@ -66,7 +66,7 @@ package callisto_mlg_tb_pkg;
     // RUN SETTINGS
     string test_name = "workload";
     real   core_period = 1.0;
-    real   rx_period = 3.1027;
+    real   rx_period = 3.10272;             // 322.265625 MHz + 100 ppm
     real   rx_phase [4];
     int    spacing_blocks = 256;
     int    skew_bits [20];
