@@ -21,6 +21,8 @@ r07  callisto_mlg  global route        -0.285    -28.0       -0.310    0        
 r08  callisto_mlg  GDS, signoff        -0.071    -4.797      -0.070    0         0    48,671 um2, 111,280 insts    r08_top_route.rst
 r09  callisto_mlg  GDS, signoff        -0.021    -0.109      +0.0004   0         0    49,018 um2, 113,438 insts    r09_top_route.rst
 r10  callisto_mlg  global route        -0.002    -           +0.010    0         -    r08's placement              r10_top_grt.rst
+r11  callisto_mlg  clock tree          -         -           -         -         -    82,989 cells at synthesis    r11_top_tree.rst
+r11  lane_rx       GDS, signoff pass   +0.169    0           +0.018    0         0    4,196 um2, 30,130 cells      r11_top_tree.rst
 ===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be

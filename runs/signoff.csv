@@ -14,7 +14,7 @@ callisto_mlg,setup_slack_ns,-0.020685
 callisto_mlg,synth_cells,90985
 callisto_mlg,timed_endpoints,67403
 callisto_mlg,wire_length_um,731290
-lane_rx,bench_deskew_gblocks_per_s,1.5604
+lane_rx,bench_deskew_gblocks_per_s,1.5606
 lane_rx,cell_area_um2,4195.53
 lane_rx,core_area_um2,6341.28
 lane_rx,die_area_um2,6702.63
@@ -23,7 +23,7 @@ lane_rx,exceptions,14
 lane_rx,hold_slack_ns,0.017744
 lane_rx,max_delays_ns,0.7
 lane_rx,period_ns,1
-lane_rx,power_mw,6.28593
+lane_rx,power_mw,6.28594
 lane_rx,setup_slack_ns,0.169273
 lane_rx,synth_cells,25472
 lane_rx,timed_endpoints,21418
