@@ -56,6 +56,11 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = build/$(1)/results/asap7/$(1)/base
 
+# The routed top that the checks and the hand-off read: the flow's (base) or
+# that of the timing ECO on it (eco). The partition is always the base.
+TOP_VARIANT ?= base
+final = build/$(1)/results/asap7/$(1)/$(if $(filter callisto_mlg,$(1)),$(TOP_VARIANT),base)
+
 # CHECKS AND REPORTS
 # check_constraints runs on a placed database once for each mode's SDC. The
 # third argument says whether the cells are on rows, so that every supply
@@ -162,11 +167,12 @@ callisto_mlg-clock-trial:
 # partition's inside the top's. SHIFT_STAGE picks the database. The broken
 # run moves one SI back onto its D net and must fail.
 SHIFT_STAGE ?= 3_place
+shift_dir = $(if $(filter 6_final,$(SHIFT_STAGE)),$(call final,$(1)),$(call results,$(1)))
 
 .PHONY: scan-shift scan-shift-broken
 scan-shift:
 	python3 tests/scan/shift.py --level lane_rx $(call results,lane_rx)/$(SHIFT_STAGE).odb
-	python3 tests/scan/shift.py --level callisto_mlg $(call results,callisto_mlg)/$(SHIFT_STAGE).odb \
+	python3 tests/scan/shift.py --level callisto_mlg $(call shift_dir,callisto_mlg)/$(SHIFT_STAGE).odb \
 	  --partition $(call results,lane_rx)/$(SHIFT_STAGE).odb
 
 scan-shift-broken:
@@ -196,10 +202,10 @@ handoff_level = \
   PIN_SOURCE=6_final PIN_FILE=$(CURDIR)/build/$(1)/views/$(1)_pins.csv \
     $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_pin_order.tcl RUN_LOG_NAME_STEM=pin_order && \
   mkdir -p $(HANDOFF)/$(1) doc/pins && \
-  cp $(call results,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb && \
-  cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
-  cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
-  cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
+  cp $(call final,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb && \
+  cp $(call final,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+  cp $(call final,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+  cp $(call final,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
   cp build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib \
     build/$(1)/views/$(1)_typical.lib build/$(1)/views/$(1)_pins.csv $(HANDOFF)/$(1)/ && \
   cp build/$(1)/views/$(1)_pins.csv doc/pins/$(1)_pins.csv && \
@@ -220,8 +226,8 @@ callisto_mlg-handoff:
 # The bench's workload run at zero delay on both levels' routed netlists.
 .PHONY: gate-workload
 gate-workload:
-	python3 tests/workload/run_gate_workload.py --top $(call results,callisto_mlg)/6_final.v \
-	  --partition $(call results,lane_rx)/6_final.v --work build/workload_gate
+	python3 tests/workload/run_gate_workload.py --top $(call final,callisto_mlg)/6_final.v \
+	  --partition $(call final,lane_rx)/6_final.v --work build/workload_gate
 
 # GRAY-BUS REPORT
 # The 40 pointer buses of the routed top at both corners, from the own
@@ -231,15 +237,16 @@ GRAY_REPORT = doc/gray_bus_report.txt
 
 .PHONY: gray-bus-report
 gray-bus-report:
-	python3 scripts/own_checks.py callisto_mlg --only gray_bus $(if $(GRAY_RUN),--run $(GRAY_RUN)) \
+	python3 scripts/own_checks.py callisto_mlg --variant $(TOP_VARIANT) --only gray_bus $(if $(GRAY_RUN),--run $(GRAY_RUN)) \
 	  --out build/own_checks/gray_bus
 	cp build/own_checks/gray_bus/callisto_mlg/gray_bus.txt $(GRAY_REPORT)
 
 # SIGN-OFF
-# Every level from the RTL to GDS, then signoff on each level in every mode
-# and the project's own checks on the routed levels. Both signoff runs and
-# every check run, whatever the first ones give, and the target fails at the
-# end if any of them failed. It takes hours and runs outside CI.
+# Every level from the RTL to GDS and the timing ECO on the routed top, then
+# signoff on each level in every mode and the project's own checks on the
+# routed levels. Both signoff runs and every check run, whatever the first
+# ones give, and the target fails at the end if any of them failed. It takes
+# hours and runs outside CI.
 SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff implement own-checks
@@ -259,19 +266,19 @@ implement:
 own-checks:
 	status=0; \
 	$(MAKE) scan-shift SHIFT_STAGE=6_final || status=1; \
-	$(reset_sim) $(call results,callisto_mlg)/6_final.v $(call results,lane_rx)/6_final.v \
+	$(reset_sim) $(call final,callisto_mlg)/6_final.v $(call final,lane_rx)/6_final.v \
 	  --out build/reset_sim/final || status=1; \
-	$(reset_sim) --lanes-off $(call results,callisto_mlg)/6_final.v $(call results,lane_rx)/6_final.v \
+	$(reset_sim) --lanes-off $(call final,callisto_mlg)/6_final.v $(call final,lane_rx)/6_final.v \
 	  --out build/reset_sim/final_lanes_off || status=1; \
 	for level in $(LEVELS); do \
-	  python3 scripts/own_checks.py $$level --out build/own_checks || status=1; \
+	  python3 scripts/own_checks.py $$level --variant $(TOP_VARIANT) --out build/own_checks || status=1; \
 	done; \
 	exit $$status
 
 signoff: implement
+	$(MAKE) callisto_mlg-eco
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
-	$(MAKE) own-checks || status=1; \
+	signoff run signoff/lane_rx.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/lane_rx || status=1; \
+	signoff run signoff/callisto_mlg.toml -D variant=eco -j $(NUM_CORES) --out $(SIGNOFF_OUT)/callisto_mlg || status=1; \
+	$(MAKE) own-checks TOP_VARIANT=eco || status=1; \
 	exit $$status

@@ -103,8 +103,9 @@ under ``make model``. Flow results are in runs/.
      - medium
      - Sub-estimates restated to sum to 17,000. Placed cells are tracked
        against synthesized cells.
-     - Run records r01, r02 and r04 in runs/ (the top's own logic came to
-       91,385 cells in r04, which stays open in signoff/pending)
+     - Run records r01, r02 and r04 in runs/. The top's own logic came to
+       82,989 cells at its first full synthesis, and its size is now set
+       at 83,000 from that figure (82,001 after the deskew change)
    * - 9
      - The core_clk estimate ignored distance. The east partition pin is about
        316 um and the north-east host registers about 450 um from the west

@@ -478,13 +478,14 @@ Chain      Level         Domain      Flops
 0          lane_rx       rx_clk      4,656
 1          lane_rx       core_clk    517
 2p, 2p+1   callisto_mlg  partition   through ``u_lane<p>``
-8          callisto_mlg  core_clk    7,874
-9          callisto_mlg  core_clk    7,873
+8          callisto_mlg  core_clk    7,660
+9          callisto_mlg  core_clk    7,660
 10         callisto_mlg  ctl_clk     97
 =========  ============  ==========  ======================
 
-The longest chain is a partition's rx_clk chain, 4,656 flops or 46.6 us at
-100 MHz, since the plan allows one chain per domain in a partition.
+The longest chains are the top's two core_clk chains, 7,660 flops each or
+76.6 us at 100 MHz (r12, 7,874 before the deskew change). A partition has
+one chain per domain, so its rx_clk chain holds 4,656 flops.
 tests/scan/shift.py shifts a pseudo-random stream through every chain of a
 stitched database and compares ``scan_out`` with the stream, delayed and
 inverted as the chain's length gives.

@@ -79,8 +79,12 @@ class Verdicts:
         return any(not ok for _, ok, _ in self.lines)
 
 
+TOP_VARIANT = {"variant": "base"}
+
+
 def results_dir(build, level):
-    return build / level / "results" / "asap7" / level / "base"
+    variant = TOP_VARIANT["variant"] if level == "callisto_mlg" else "base"
+    return build / level / "results" / "asap7" / level / variant
 
 
 def fifo_pointer_bits():
@@ -529,6 +533,8 @@ def main():
     parser.add_argument("--reuse", type=Path, help="judge the sessions already in this folder (an earlier OUT)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--run", help="name of the run that made the database, for the Gray-bus report")
+    parser.add_argument("--variant", choices=["base", "eco"], default="base",
+                        help="the top's flow variant: the flow's layout or the timing ECO's")
     parser.add_argument("--netlist", help="netlist for slvt_share")
     parser.add_argument("--odb", help="database or DEF for utilization and channels")
     parser.add_argument("--lef", action="append", default=[], help="another LEF for a DEF")
@@ -543,6 +549,7 @@ def main():
     parser.add_argument("--gray-delay-ps", type=float, default=GRAY_DELAY_PS)
     parser.add_argument("--slvt-pct", type=float, default=SLVT_PCT)
     args = parser.parse_args()
+    TOP_VARIANT["variant"] = args.variant
 
     tightened(args.setup_margin_ps, 0.0, "--setup-margin-ps", smaller_is_tighter=False)
     tightened(args.hold_margin_ps, 0.0, "--hold-margin-ps", smaller_is_tighter=False)
