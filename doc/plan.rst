@@ -690,7 +690,8 @@ Run             Checks
 ``bip``         BIP error counts and their clear
 ``relock``      loss and return of block lock on one lane
 ``skew``        one lane beyond the deskew depth
-``stall``       credit stalls, write-through order, overflow
+``stall``       credit stalls, write-through order, overflow, lane FIFOs
+                backed up by holding core_clk low for 28 to 40 ns at a time
 ``latency``     the bound at the pins and 14 core cycles from the partition
                 output registers for every block of a row, in 10G and 40G
 ``regs``        every register, strobes, errors and same-cycle collisions,

@@ -1310,10 +1310,18 @@ module callisto_mlg_tb;
   );
 
   // CLOCKS
+  // A hold keeps core_clk low for that long after its next falling edge,
+  // while the rx clocks run on.
+  real core_hold_ns = 0.0;
+
   task automatic core_clock();
     forever begin
       #(bench.core_period / 2.0);
       core_clk = ~core_clk;
+      if (!core_clk && core_hold_ns > 0.0) begin
+        #(core_hold_ns);
+        core_hold_ns = 0.0;
+      end
     end
   endtask
 
@@ -2520,6 +2528,20 @@ module callisto_mlg_tb;
     wait_cycles(60);
     if (bench.credit_out[4] != 0) bench.fail($sformatf("host lane 4: %0d credits unused with blocks waiting", bench.credit_out[4]));
     bench.credit_period[4] = 5;
+
+    // Core clock holds
+    // Each hold backs every lane FIFO up by two to four blocks, which then
+    // leave back to back and fill both ingress entries while the banks are
+    // contended. The gap between holds grows by about one block time, so the
+    // backlog meets the FIFO full test at a different write position each time.
+    for (int k = 0; k < 24; k++) begin
+      core_hold_ns = 28.0 + 2.0 * (k % 7);
+      wait_cycles(1);
+      #(170.0 + 13.0 * k);
+    end
+    check_flowing(10'h3FF, 800.0, "after core_clk holds");
+    expect_reg(REG_ALIGN_LOSS, 32'h0, "core_clk holds");
+    expect_reg(REG_BUFFER_ERROR, 32'h0, "core_clk holds");
 
     // Overflow drops blocks and sets BUFFER_ERROR.
     bench.snapshot_jumps(jumps);
