@@ -58,6 +58,7 @@ LEVELS = {
     },
 }
 STAGES = {"final": "6_final", "cts": "4_cts", "place": "3_place"}
+RESET_PORTS = ["core_rst_n", "axi_aresetn", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
 STD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 
 
@@ -233,6 +234,7 @@ def judge_flat_timing(args, level, sessions, verdicts):
                 continue
             figures = {}
             crossings = {}
+            resets = {}
             for row in rows:
                 if row[0] == "timing":
                     figures[(row[1], row[2])] = row[3]
@@ -242,6 +244,8 @@ def judge_flat_timing(args, level, sessions, verdicts):
                     problems.append(f"{mode} {corner}: no partition crossing exceptions were applied")
                 elif row[0] == "crossing":
                     crossings[(row[1], row[2])] = row[3:]
+                elif row[0] == "reset":
+                    resets[row[1]] = row[2:]
             try:
                 values = {key: number(figures[key]) for key in
                           [(check, name) for check in ("setup", "hold") for name in ("wns", "tns")]}
@@ -252,6 +256,13 @@ def judge_flat_timing(args, level, sessions, verdicts):
             print(f"  {mode:6} {corner:6} {values[('setup', 'wns')]:>+10.1f} {values[('setup', 'tns')]:>10.1f} "
                   f"{failing['setup']:>8} {values[('hold', 'wns')]:>+10.1f} {values[('hold', 'tns')]:>10.1f} "
                   f"{failing['hold']:>8}")
+            if mode == "func" and level == "callisto_mlg":
+                for port in RESET_PORTS:
+                    found = resets.get(port)
+                    if not found or found[0] == "none":
+                        problems.append(f"{mode} {corner}: no bounded path from {port}")
+                        continue
+                    print(f"    reset {port:12} slack {found[0]:>8} ps  to {found[1] if len(found) > 1 else '?'}")
             for check in ("setup", "hold"):
                 slack = values[(check, "wns")]
                 total[check] += values[(check, "tns")]

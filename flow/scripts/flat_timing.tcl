@@ -158,6 +158,20 @@ foreach side {max min} {
     >> $out_dir/paths.rpt
 }
 
+# RESET PINS
+# The worst bounded path from each reset pin, to set beside the hierarchical
+# figure, which credits a partition's own clock latency.
+foreach port [get_ports -quiet {core_rst_n axi_aresetn rx_rst_n*}] {
+  set paths [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    figure reset [get_full_name $port] none
+    continue
+  }
+  set path [lindex $paths 0]
+  figure reset [get_full_name $port] [format %.1f [get_property $path slack]] \
+    [get_full_name [get_property $path endpoint]]
+}
+
 # PARTITION CROSSINGS
 # Paths through any partition's boundary pins, into it or out of it. Each
 # filtered search retimes the design, so all partitions share one search a
