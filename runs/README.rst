@@ -8,22 +8,23 @@ signoff give signoff's own figures, from extracted parasitics. Hold is the worst
 of both corners. Overflow and DRC count only from global and detailed
 routing on, so they read "-" before that.
 
-===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
-Run  Level         Stage reached       WNS (ns)  TNS (ns)    Hold (ns) Overflow  DRC  Area                         Record
-===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
-r01  lane_rx       detailed placement  +0.220    0           +0.020    -         -    3,630 um2, 24,165 cells      r01_lane_rx_place.rst
-r02  callisto_mlg  detailed placement  -0.163    -448.7      -0.234    -         -    50,432 um2, 107,618 cells    r02_top_place.rst
-r03  callisto_mlg  synthesis, stopped  -         -           -         -         -    90,361 cells at synthesis    r04_top_place.rst
-r04  callisto_mlg  detailed placement  +0.0175   0           -0.235    -         -    47,571 um2, 88,733 cells     r04_top_place.rst
-r05  lane_rx       GDS, signoff        +0.157    0           +0.014    0         0    4,198 um2, 30,136 cells      r05_lane_rx_route.rst
-r06  lane_rx       GDS, signoff pass   +0.169    0           +0.018    0         0    4,196 um2, 30,130 cells      r06_lane_rx_signoff.rst
-r07  callisto_mlg  global route        -0.285    -28.0       -0.310    0         -    91,009 cells at synthesis    r07_top_tree.rst
-r08  callisto_mlg  GDS, signoff        -0.071    -4.797      -0.070    0         0    48,671 um2, 111,280 insts    r08_top_route.rst
-r09  callisto_mlg  GDS, signoff        -0.021    -0.109      +0.0004   0         0    49,018 um2, 113,438 insts    r09_top_route.rst
-r10  callisto_mlg  global route        -0.002    -           +0.010    0         -    r08's placement              r10_top_grt.rst
-r11  callisto_mlg  clock tree          -         -           -         -         -    82,989 cells at synthesis    r11_top_tree.rst
-r11  lane_rx       GDS, signoff pass   +0.169    0           +0.018    0         0    4,196 um2, 30,130 cells      r11_top_tree.rst
-===  ============  ==================  ========  ==========  ========  ========  ===  ===========================  ======================
+===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
+Run  Level         Stage reached       WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC  Area                         Record
+===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
+r01  lane_rx       detailed placement  +0.220    0           +0.020     -         -    3,630 um2, 24,165 cells      r01_lane_rx_place.rst
+r02  callisto_mlg  detailed placement  -0.163    -448.7      -0.234     -         -    50,432 um2, 107,618 cells    r02_top_place.rst
+r03  callisto_mlg  synthesis, stopped  -         -           -          -         -    90,361 cells at synthesis    r04_top_place.rst
+r04  callisto_mlg  detailed placement  +0.0175   0           -0.235     -         -    47,571 um2, 88,733 cells     r04_top_place.rst
+r05  lane_rx       GDS, signoff        +0.157    0           +0.014     0         0    4,198 um2, 30,136 cells      r05_lane_rx_route.rst
+r06  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r06_lane_rx_signoff.rst
+r07  callisto_mlg  global route        -0.285    -28.0       -0.310     0         -    91,009 cells at synthesis    r07_top_tree.rst
+r08  callisto_mlg  GDS, signoff        -0.071    -4.797      -0.070     0         0    48,671 um2, 111,280 insts    r08_top_route.rst
+r09  callisto_mlg  GDS, signoff        -0.021    -0.109      +0.0004    0         0    49,018 um2, 113,438 insts    r09_top_route.rst
+r10  callisto_mlg  global route        -0.002    -           +0.010     0         -    r08's placement              r10_top_grt.rst
+r11  callisto_mlg  clock tree          -         -           -          -         -    82,989 cells at synthesis    r11_top_tree.rst
+r11  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r11_top_tree.rst
+r12  callisto_mlg  GDS, signoff        -0.012    -0.033      -0.0004    0         0    48,444 um2, 99,194 cells     r12_top_route.rst
+===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
 needed. r07's and r10's global-route figures are the flow's, with both

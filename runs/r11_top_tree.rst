@@ -79,4 +79,7 @@ that already passed. ::
     SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Setup +169.3 ps and hold +17.7 ps, die 6,702.6 um^2 against the 6,710 um^2
-goal. runs/signoff.csv holds its figures.
+goal. runs/signoff.csv holds its figures. The release bars then passed on
+the same layout (``signoff run signoff/lane_rx.toml --release``)::
+
+    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -117,6 +117,8 @@ Run                                    Throughput  Source blocks  Verdict  Build
 0089ce4 synthesized netlists           1.5604      16,384         PASS     575    15
 Routed netlists (r09 top, r06          1.5604      16,384         PASS     593    18
 lane_rx), RTL of 0089ce4
+Routed netlists (r12 top, r11          1.5606      16,386         PASS     640    19
+lane_rx), RTL of 6d6919d, +100 ppm
 =====================================  ==========  =============  =======  =====  ==========
 
 ``signoff run signoff/callisto_mlg.toml --only bench`` passed all twelve runs
@@ -189,11 +191,12 @@ which swaps two payload bits of flat lanes 1, 6, 11 and 16::
 What was not run
 ----------------
 
-- The gate-level runs were made at 3.1027 ns (+106.5 ppm), before the bench
-  moved to +100 ppm, and were not repeated.
+- The gate-level runs on the synthesized netlists were made at 3.1027 ns
+  (+106.5 ppm), before the bench moved to +100 ppm, and were not repeated.
 - One draw of the phases and skews, one offset and one random start of the
   netlists' flops were run. No run has the rx clocks below the nominal rate.
   The RTL runs start from zeros, and the RTL figure does not change with
   random starts (seeds 1 and 2 on 0089ce4, seeds 1, 2 and 5 on 661f815).
-- The routed netlists of 661f815 do not exist yet.
+- The routed netlists of r12 (RTL of 6d6919d) ran with the bench at +100 ppm
+  (``make gate-workload``, top SHA-1 55b4d78d457c9ff901a34ae9246750eeef6c1746).
 - The netlists were simulated at zero delay only, with no timing annotation.
