@@ -68,7 +68,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+overflow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -25,8 +25,8 @@ Clause 49.2.6. It runs over the payload bits in the order ``blk[2]``,
 the same stream. For each payload bit, scrambling gives s = d ^ s(-39) ^ s(-58)
 and descrambling gives d = s ^ s(-39) ^ s(-58), where s(-k) is the scrambled
 bit sent k bit times earlier in the same stream. Sync headers and markers are
-never scrambled, and a marker does not advance the scrambler. A scrambler
-leaves reset with all 58 state bits at zero.
+never scrambled, and a marker does not advance the scrambler. A scrambler or
+descrambler leaves reset with all 58 state bits at zero.
 
 The functions ``scramble``, ``descramble``, ``is_idle``, ``marker_lane``,
 ``marker_block`` and ``bip_step`` in rtl/mlg_pkg.sv implement these rules
@@ -441,6 +441,11 @@ and the first block written after lock is a marker. A lane sends a block on
 ``lane_valid`` only while it holds a credit. Its credit count is 2 after a core
 reset, drops by one for each block sent and rises by one for each
 ``lane_credit`` pulse. A pulse and a send in one cycle leave it unchanged.
+
+A lane cannot stall its SerDes. A block that arrives while the lane FIFO holds
+``FIFO_DEPTH`` blocks is dropped, and the blocks already in the FIFO leave in
+order. The FIFO fills only while the core side stands still for longer than
+it covers, for example with core_clk held for over 100 ns at depth 8.
 
 With block and marker lock held and a credit available, a block leaves on
 ``lane_valid`` at most 6 rx_clk cycles plus 5 core_clk cycles after the rx_clk

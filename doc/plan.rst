@@ -680,7 +680,11 @@ Run             Checks
                 then the partition's own rules: block lock after 64 valid
                 headers and its loss, slips, marker recognition near misses,
                 15 invalid headers that keep lock, BIP3 counts, a spacing
-                change, and FIFO flushes at core and rx resets
+                change, and FIFO flushes at core and rx resets. With
+                ``+overflow`` (lane_rx's own bench), streams 7 to 9 sit on
+                lane pairs of one partition, and FIFO overflows from
+                core_clk holds of 130 to 175 ns follow, in which each pair
+                loses the same rows
 ``inphase``     SerDes in phase with zero skew, throughput
 ``mode40g``     both octets in 40G, a regenerated marker row per host lane
                 after a realignment and after a core reset, with content,
@@ -698,6 +702,12 @@ Run             Checks
                 ``ctl_phase`` low in shift mode
 ``vectors``     a case from the reference model in tests/cases/
 ==============  ==============================================================
+
+In every run the first block of a 10G stream after a core reset, the first
+reset included, must leave its host lane exactly as it was sent on the
+stream's first logical lane. Both scramblers of the unit leave reset at zero,
+so the output scrambler undoes what the descrambler's zero start did to that
+block.
 
 The lane FIFO has its own unit test (tests/run_fifo_test.sh) at depths 6 and
 12. The project's own scripts cover what ``signoff`` does not measure: the
@@ -730,19 +740,21 @@ lane FIFOs up.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-These mutants survive the bench. The first three can be seen at the pins and
-need a test that does not exist yet. For the others, no pin shows the change.
+Two former survivors are now caught. The check of the first block after a
+core reset catches top 9 (stream unit 2's local reset stuck off), and the lane
+FIFO overflows of the partition's workload run catch lane_rx 93 (lane FIFO
+full-ahead test stuck at 0). The bench catches 29 of 30 mutants (17 of 20 in
+control logic) in the top and 26 of 30 (18 of 20) in lane_rx. These mutants
+survive, and no pin shows their change.
 
 =========  =======================================  ==============================================
 Draw       Mutant                                   Why it survives
 =========  =======================================  ==============================================
-top 9      stream unit 2's local reset stuck off    Only the first 58 payload bits after a core
-                                                    reset and up to two idles change, both inside
-                                                    what the interface allows
-top 92     unit 5's queue head on the wrong entry   Needs a one-entry queue while an inserted idle
-                                                    meets an arrival, which no run lines up
-lane 93    FIFO full-ahead test stuck at 0          Needs a real FIFO overflow, a core_clk hold of
-                                                    over 100 ns with lost blocks expected
+top 92     unit 5's queue head on the wrong entry   A 10G unit's queue never holds a block. The
+                                                    readers keep at most two blocks in flight to
+                                                    the unit, and an inserted idle holds stage A
+                                                    for one cycle, so a block could wait in the
+                                                    queue only with a third in flight
 top 24     bank 2 write enable stuck at 1           The ring reads each entry once and rewrites it
                                                     before any later read
 top 91,    lane clock gate left open, flush busy    The gate only keeps a lane in reset clocked, or

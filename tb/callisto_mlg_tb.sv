@@ -543,6 +543,7 @@ package callisto_mlg_tb_pkg;
     longint host_blocks [10];
     bit     host_enabled_expect [10];
     longint host_disabled_since [10];
+    bit     first_since_reset [10];     // next block is the first since a core reset
 
     function void reset_checker(int slot, int epoch);
       chk_epoch[slot] = epoch;
@@ -938,6 +939,12 @@ package callisto_mlg_tb_pkg;
       if (!host_enabled_expect[h] && cycle > host_disabled_since[h] + 16) begin
         fail($sformatf("host lane %0d: block sent while HOST_ENABLE is clear", h));
       end
+      if (first_since_reset[h]) begin
+        first_since_reset[h] = 1'b0;
+        if (!replay && !host_grace[h] && cycle >= host_grace_until[h] && (h >= 8 || !rx_octet_40g[h / 4])) begin
+          check_first_block(h, blk);
+        end
+      end
       // Blocks of the old mode still in flight after a CONTROL write are not
       // checked. The new mode's first 40GBASE-R marker row can come out inside
       // that window, so it ends the window for the octet.
@@ -958,6 +965,22 @@ package callisto_mlg_tb_pkg;
       end else begin
         receive_10g(h, blk);
       end
+    endfunction
+
+    // Both scramblers of a stream unit leave a core reset at zero, so the
+    // output scrambler undoes exactly what the descrambler's zero start did to
+    // the first block. That block therefore leaves its host lane as it was sent
+    // on logical lane 2h, in the row after a marker row.
+    function void check_first_block(int h, block_t blk);
+      int flat;
+      int entry;
+      flat = logical_to_flat[2 * h];
+      for (int k = 1; k <= LANE_RING && k <= lane_count[flat]; k++) begin
+        entry = (lane_count[flat] - k) % LANE_RING;
+        if (lane_ring_row[flat][entry] % spacing_blocks == 1 && lane_ring[flat][entry] == blk) return;
+      end
+      fail($sformatf("host lane %0d: first block %h after a core reset is not a block sent after a marker row", h,
+                     blk));
     endfunction
 
     function void end_grace(int m);
@@ -1100,6 +1123,17 @@ package callisto_mlg_tb_pkg;
       end
     endfunction
 
+    // Logical lanes 2s and 2s+1 on flat lanes a and b, both with the smaller
+    // of the two skews, so that the extreme skews stay.
+    function void pair_lanes(int slot, int a, int b);
+      int skew;
+      skew = (skew_bits[a] < skew_bits[b]) ? skew_bits[a] : skew_bits[b];
+      skew_bits[a] = skew;
+      skew_bits[b] = skew;
+      place(2 * slot, a);
+      place(2 * slot + 1, b);
+    endfunction
+
     function void random_skews(int max_bits);
       for (int f = 0; f < 20; f++) skew_bits[f] = random_range(0, max_bits);
       skew_bits[random_range(0, 9)] = 0;
@@ -1148,6 +1182,7 @@ package callisto_mlg_tb_pkg;
         host_grace_until[s] = 0;
         host_enabled_expect[s] = 1'b1;
         host_disabled_since[s] = 0;
+        first_since_reset[s] = 1'b1;
         host_blocks[s] = 0;
         rx40_bip_checked[s] = 0;
         chk_last_time[s] = 0.0;
@@ -1391,6 +1426,7 @@ module callisto_mlg_tb;
           for (int h = 0; h < 10; h++) begin
             bench.credit_out[h] = 0;
             bench.credit_burst[h] = 0;
+            bench.first_since_reset[h] = 1'b1;
           end
           bench.reset_rx40(0);
           bench.reset_rx40(1);
@@ -1744,6 +1780,14 @@ module callisto_mlg_tb;
       figure = "deskew_gblocks_per_s";
       bench.shuffle_lanes();
       bench.random_skews(3094);
+      // With +overflow, streams 7 to 9 each on two lanes of one partition,
+      // for the lane FIFO overflow. Their lanes cover every lane position of
+      // a partition. The partition's own bench sets it.
+      if ($test$plusargs("overflow")) begin
+        bench.pair_lanes(9, 3, 4);
+        bench.pair_lanes(8, 1, 2);
+        bench.pair_lanes(7, 5, 6);
+      end
       bench.random_phases();
     end
 
@@ -1792,6 +1836,7 @@ module callisto_mlg_tb;
       core_reset_on_marker(2, 4, "core reset just after a marker");
       lane_recovery();
       header_bursts();
+      if ($test$plusargs("overflow")) lane_overflow();
     end
   endtask
 
@@ -1939,6 +1984,34 @@ module callisto_mlg_tb;
     bench.close_gap(live);
     check_flowing(live, 500.0, "after invalid headers");
     check_steady_status(32'h3FF, "after invalid headers");
+  endtask
+
+  // Holds of core_clk longer than the lane FIFOs can cover. Streams 7 to 9
+  // have both lanes in one partition with equal skew, so each of them loses
+  // the same rows on both lanes, runs on in order past the gap and stays
+  // aligned. Other streams lose different rows on each lane and are no longer
+  // checked. The hold length varies, so that the overflow meets the FIFO at
+  // different write positions.
+  task automatic lane_overflow();
+    int jumps [10];
+    logic [31:0] data;
+    logic [9:0] paired;
+    paired = 10'h380;
+    for (int s = 0; s < 10; s++) if (!paired[s]) bench.host_grace[s] = 1'b1;
+    bench.open_gap(~paired, '1);
+    reg_write(REG_ALIGN_LOSS, 32'h3FF);
+    for (int k = 0; k < 6; k++) begin
+      bench.snapshot_jumps(jumps);
+      bench.open_gap(paired, '0);
+      core_hold_ns = 130.0 + 9.0 * k;
+      wait_cycles(1);
+      wait_restart(paired, jumps, 3000.0, "lane FIFO overflow");
+      bench.close_gap(paired);
+      #(100.0 + 37.0 * k);
+    end
+    check_flowing(paired, 500.0, "after lane FIFO overflows");
+    reg_read(REG_ALIGN_LOSS, data);
+    if ((data[9:0] & paired) != 0) bench.fail($sformatf("ALIGN_LOSS %h after lane FIFO overflows", data[9:0]));
   endtask
 
   // 40G MODE
