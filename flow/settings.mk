@@ -47,3 +47,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
+
+# TIMING ECO
+# Margins of the repair on the routed database, which reads the extracted
+# wires and so agrees with sign-off to a picosecond or so. The slew margin is
+# in percent of the library limit.
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN = 2
+export ECO_SLEW_MARGIN = 5

@@ -80,9 +80,13 @@ export CAP_MARGIN = 20
 # The flow's repair at global route took over 25 minutes on the first routed
 # top (r07) with about 600 setup endpoints failing after the tree, without
 # converging, and it re-buffers every net. It is skipped. post_grt.tcl
-# repairs hold, and setup where still negative, on the global routes, and
+# repairs hold, and setup where under a margin, on the global routes, and
 # the remaining misses are left to an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Setup margin of the repair on the global routes. In r12, setup fell from
+# -4.8 ps there to -11.9 ps routed.
+export GRT_SETUP_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_grt.tcl
 

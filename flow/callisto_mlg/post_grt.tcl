@@ -5,7 +5,7 @@
 # inputs, 54 scan inputs among them) and setup by 71 ps, since the routed
 # clock and data wires were slower than their estimates. This step repairs
 # again on the global routes: slew and capacitance, then hold as at the tree
-# step, then setup where it is still negative, and routes the changed nets
+# step, then setup where it is under a margin, and routes the changed nets
 # again.
 # The hold repair is shared with post_cts.tcl.
 source [file join [file dirname [info script]] repair.tcl]
@@ -24,8 +24,8 @@ global_route -start_incremental
 # repair alone left.
 repair_design_helper
 repair_hold
-if { [worst_slack -max] < 0 } {
-  repair_timing_helper -setup
+if { [worst_slack -max] < $::env(GRT_SETUP_SLACK_MARGIN) } {
+  repair_timing_helper -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
 }
 detailed_placement
 # The repaired placement is kept, so that a failed reroute can be followed by

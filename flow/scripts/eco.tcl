@@ -50,26 +50,45 @@ foreach inst [$block getInsts] {
 }
 
 set setup_margin 0
-if { [env_var_exists_and_non_empty SETUP_SLACK_MARGIN] } {
-  set setup_margin $::env(SETUP_SLACK_MARGIN)
+if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
+set slew_margin 0
+if { [env_var_exists_and_non_empty ECO_SLEW_MARGIN] } {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+
+# Slew and load first, on the extracted wires. The estimates that the flow's
+# repairs saw can be some 30% under the routed slew of a long net.
+log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 
 # Setup repair is capped in iterations and hold repair in buffers, so that
 # repair on the top takes minutes. The buffer count restarts whenever a
 # buffer is backed out, so the cap is loose. Either limit ends repair_timing
 # with RSZ-0060 or RSZ-0050 once the repairs are made, and those are kept.
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -max_iterations 1000 -max_utilization 80 -verbose
+  -skip_pin_swap -max_iterations 1000 -max_utilization 80 -verbose
+
+# With both corners loaded, a divided clock gets its slow-corner source
+# latency at the fast corner too. The level's allowance for that is added to
+# the hold uncertainty of the paths it affects while hold is repaired.
+if { [env_var_exists_and_non_empty CTL_HOLD_ALLOWANCE] } {
+  set_clock_uncertainty -hold [expr { 10 + $::env(CTL_HOLD_ALLOWANCE) }] \
+    -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+}
 if { [catch { log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -max_buffer_percent 1 -max_utilization 80 -verbose } message] } {
   if { $message ni {RSZ-0060 RSZ-0050} } {
     error $message $::errorInfo
   }
   utl::warn FLW 893 "eco: hold repair stopped at its limit ($message)"
+}
+if { [env_var_exists_and_non_empty CTL_HOLD_ALLOWANCE] } {
+  unset_clock_uncertainty -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
 }
 
 set added 0
@@ -108,38 +127,42 @@ foreach inst $locked {
 }
 
 # WIRES
-# Routing only the changed nets left violations that the router would not
-# clear (361 on lane_rx, unchanged from its fifth iteration on), and it can
-# stop on DRT-1231 where new wires take a pin's last access point. Every
-# signal net is therefore routed again from its guides, as in the base route.
+# Every signal net is routed again from its guides, as in the base route
+# (about 90 minutes on the top). Routing only the changed nets left
+# violations that the router would not clear (361 on lane_rx), since wires
+# of untouched nets kept the new pins' access points. Routing the nets within
+# 2 um of the change as well (494 nets for 4 hold buffers on lane_rx) took
+# as long as the whole route and then stopped on DRT-1231 at the scan enable
+# of an untouched flop. A round that changes no cell keeps its wires.
 log_cmd global_route -end_incremental
-
-set rerouted 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+if { $added + $resized + $removed > 0 } {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
+  utl::info FLW 894 "eco: $rerouted nets rerouted"
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -verbose 1
+  log_cmd detailed_route {*}$route_args
+  utl::info FLW 896 "eco: [drt::detailed_route_num_drvs] routing violations"
+} else {
+  utl::info FLW 894 "eco: no cell changed, so the routed wires stand"
 }
-utl::info FLW 894 "eco: $rerouted nets rerouted"
-
-# DETAILED ROUTE
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1
-
-log_cmd detailed_route {*}$route_args
 if { ![design_is_routed] } {
   utl::error FLW 897 "eco: nets are left unrouted"
 }
-utl::info FLW 896 "eco: [drt::detailed_route_num_drvs] routing violations"
 
 # FILL
 log_cmd filler_placement $::env(FILL_CELLS)
