@@ -24,6 +24,8 @@ r10  callisto_mlg  global route        -0.002    -           +0.010     0       
 r11  callisto_mlg  clock tree          -         -           -          -         -    82,989 cells at synthesis    r11_top_tree.rst
 r11  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r11_top_tree.rst
 r12  callisto_mlg  GDS, signoff        -0.012    -0.033      -0.0004    0         0    48,444 um2, 99,194 cells     r12_top_route.rst
+r13  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r13_rebuild.rst
+r13  callisto_mlg  global route        +0.010    -           +0.010     0         -    as r12 to the global routes  r13_rebuild.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be

@@ -13,21 +13,21 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, and r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1. "CI" is `make test` on 246fae3 and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, and r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11; the top was still being routed when this was written). "CI" is `make test` on ff1e6d3 and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Deskew throughput, workload run (rx clocks +100 ppm, 600 ns of skew, spacing 512) | at least 1.555 G blocks/s | 1.5606 | CI, bench workload (runs/workload.rst) |
 | Throughput with the SerDes in phase | at least 1.555 G blocks/s | 1.5609 | CI, bench inphase |
 | Blocks lost, duplicated or reordered | none | none in all twelve runs; none at zero delay on the synthesized netlists and on r09's routed netlists | CI; runs/workload.rst |
-| Line and branch coverage | 90% each | 99.7%, 100% | CI, 246fae3 |
-| Mutants caught, top | 85%, and 70% in control logic | 28 of 30, 17 of 20 | CI, 246fae3 |
-| Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 17 of 20 | r11, 661f815 |
+| Line and branch coverage | 90% each | 99.7%, 100% | CI, ff1e6d3 |
+| Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 17 of 20 | CI, ff1e6d3 |
+| Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r13, ff1e6d3 |
 | Latency, partition output to host lane | at most 14 core cycles for every block | 10 to 14 on the bench (rows without idle insertion); 40G rows with an inserted idle or a marker row 14 to 16, and 25 with eight idles in one row, worked by hand | bench latency, 6d6919d; design review row 17 |
 | Latency at the pins, lanes aligned | 6 rx_clk + 19 core_clk (37.6 ns) | 31.9 ns (40G), 29.5 ns (10G) | bench latency, 6d6919d |
-| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11, 661f815 |
-| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11, 661f815 |
-| lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r11, 661f815 |
+| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r13, ab08a12 (the same as r11) |
+| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r13, ab08a12 |
+| lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
 | callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -11.9 ps at SS over 5 endpoints; hold -0.4 ps at FF over 2 scan inputs | r12, 06bb0e1 |
 | callisto_mlg setup and hold, flat across the hierarchy | not negative | -11.9 ps at SS over 5 endpoints; -0.4 ps at FF over 2 endpoints; every reset pin passes (`core_rst_n` into `u_lane3` +330.4 ps) | r12, own checks |
 | callisto_mlg slew | at most 320 ps | 2 pins over at SS, worst 0.328 ns | r12, signoff |
@@ -72,7 +72,7 @@ Closed:
 - the latency check on the bench for every block of a 10G pair and a 40G row, and the deskew two cycles shorter, so that rows without idle insertion leave within 10 to 14 cycles (6d6919d)
 - the 40G marker cadence on restart, settled in the specification and checked across a realignment (bench mode40g)
 - the size, at 82,001 cells against the 83,000 that the plan now sets from the first full synthesis
-- lane_rx routed to GDS and signed off, whole and with `--release` (SIGNOFF PASS, r11)
+- lane_rx routed to GDS and signed off, whole and with `--release` (SIGNOFF PASS, r11, and again on r13, rebuilt from the committed files with the same netlist)
 - the top routed to GDS with no routing violation (r12), with clock insertion and skew, the Gray buses, SLVT share, utilization, channels, scan shift through all 11 chains and the four-state reset simulation passing on it
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (`core_rst_n` into `u_lane3` +330.4 ps at SS, r12)
 - hand-off views of both levels (`make handoff`), pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, all from r11 and r12
@@ -83,4 +83,6 @@ Open (the timing, slew and latency items stand in signoff/pending with their fig
 - the top's timing after routing (r12): setup -11.9 ps at SS over 5 endpoints, hold -0.4 ps at FF over 2 scan inputs, and 2 pins up to 8 ps over the slew limit. The timing ECO stage, which `make signoff` includes, has not run on the top.
 - the 14-cycle latency of 40G rows that carry an inserted idle or a regenerated marker row: 14 to 16 cycles with one, 25 with eight idles in one row, worked through the stream unit by hand (design review row 17)
 - the top's whole `signoff run` in one piece and its `--release` run. Every check ran on r12 in three parts, with the function checks in CI, and only slack and electrical fail.
-- mutants that survive the bench: top 9, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 93, 101 and 105 (the bars are met; 9, 92 and lane_rx 93 are observable at the pins but have no test yet, and doc/plan.rst (Surviving mutants) gives the reason for each)
+- mutants that survive the bench: top 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 92 needs a queue state that no input reaches)
+- the latency run's 40G rows pass at the bench's random partition phases, but a version of the run with core_clk holds ahead of the 40G part failed at 15 and 16 cycles on the rows just after the starting marker row, so the 40G figures depend on the clock phases (the same open item as the latency row above)
+- the lane FIFO overflow runs only in the partition's own bench (`+overflow`) and reaches the FIFOs of partitions 0 and 1, so a mutant of the top's draw in a FIFO of partition 2 or 3 meets no overflow
