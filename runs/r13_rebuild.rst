@@ -83,3 +83,16 @@ Hold, worst (with the flow's margins)          +10.0 ps        +10.0 ps
 
 The global-route step took 45 minutes. r12 fell by 7.1 ps from here to the
 routed database, so r13 is expected to route with setup about +3 ps.
+
+Detailed routing started from there and had not finished when this record
+was written, so r13 gives no routed figures for the top, and r12's stand.
+Its first pass ended with 33,200 violations after 46.7 minutes (31.5 GB at
+8 threads), while the partition's sign-off and CI shared the machine.
+
+Not run on r13
+--------------
+
+- The top's detailed routing to the end, its finish and GDS steps, and the
+  timing ECO on the routed top.
+- ``signoff run`` on the top, whole and with ``--release``, the own checks,
+  the hand-off views and the workload on the routed netlists.

@@ -80,7 +80,7 @@ Closed:
 
 Open (the timing, slew and latency items stand in signoff/pending with their figures):
 
-- the top's timing after routing (r12): setup -11.9 ps at SS over 5 endpoints, hold -0.4 ps at FF over 2 scan inputs, and 2 pins up to 8 ps over the slew limit. The timing ECO stage, which `make signoff` includes, has not run on the top.
+- the top's timing after routing (r12): setup -11.9 ps at SS over 5 endpoints, hold -0.4 ps at FF over 2 scan inputs, and 2 pins up to 8 ps over the slew limit. The timing ECO stage, which `make signoff` includes, has not run on the top. r13 repairs setup on the global routes to +10.2 ps (r12: -4.8 ps), but its detailed routing had not finished at this commit.
 - the 14-cycle latency of 40G rows that carry an inserted idle or a regenerated marker row: 14 to 16 cycles with one, 25 with eight idles in one row, worked through the stream unit by hand (design review row 17)
 - the top's whole `signoff run` in one piece and its `--release` run. Every check ran on r12 in three parts, with the function checks in CI, and only slack and electrical fail.
 - mutants that survive the bench: top 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 92 needs a queue state that no input reaches)
