@@ -7,6 +7,8 @@ before the RTL was written. Rows 11 to 14 were found on a second reading of
 the fixed plan and are fixed in the specification (doc/plan.rst and
 doc/interface.rst). Rows 17 to 19 come from a review of the deskew latency
 change, by a reviewer who read only the requirements and the changed plan.
+The fix of row 17, a change to the 40G stream unit, had a review of its own
+before it landed.
 
 The last column names the test or run that covers each row. Bench runs are the
 top testbench's ``+test=NAME`` runs. The insertion and skew script, the
@@ -198,12 +200,22 @@ under ``make model``. Flow results are in runs/.
        40G row then leaves 14 to 16 cycles after cycle 0 with one insertion
        or a marker row, and 25 with eight idles.
      - high
-     - Open. Send an inserted idle in the free slot of the cycle that
-       triggers it, insert at most one idle an 8-block row and carry the
-       rest of the debt, and send a marker row four wide; then add these
-       cases to bench ``latency``.
-     - None yet; worked through a unit bench of ``stream_unit`` outside the
-       project. Bench ``latency`` covers rows without these events
+     - An inserted idle takes the next free slot instead of a cycle of its
+       own. In 40G mode the seven blocks after an idle that caused an
+       insertion cause none, so a row carries at most one inserted idle and
+       the rest of the debt waits for later idles. Each host lane sends its
+       marker in the cycle after its last block of the row, beside the data,
+       with a BIP that already includes that block. The last block of a 40G
+       row then leaves at 14 at worst. At spacings below 16384 the debt is
+       paid only as fast as the stream carries idles 8 blocks apart, which
+       the plan states under Rate.
+     - Bench ``latency``, with partition phases that keep the octet's shared
+       banks free of write waits, which the run counts: every block of a
+       40G row at 10 to 14 cycles, with rows that carry an inserted idle,
+       eight idles, seven idles ahead of one block or a regenerated marker
+       row (the earlier stream unit gives 15 to 17). The 40G checker fails
+       on two insertions less than 8 blocks apart. Bench ``mode40g`` covers
+       the marker spacing and BIP.
    * - 18
      - The macro's setup and hold come from its typical view, but the SDC
        derated only its delays, so its checks were taken as they are at

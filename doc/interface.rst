@@ -153,10 +153,13 @@ idles and scrambles again with its own output scrambler.
   lane of the octet carries a 40GBASE-R marker every 16384 blocks, marker
   included. The markers are inserted as one row of four consecutive output
   positions (n mod 4 = 0 to 3), so host lane 4m+i carries the marker of
-  40GBASE-R PCS lane i. The cadence counts blocks sent, so it stands still
-  while the stream is stopped, and a restart after realignment keeps it. A
-  marker row out of cadence would make the host's 40GBASE-R receiver lose
-  alignment marker lock. A new cadence starts only after a core reset, a mode
+  40GBASE-R PCS lane i. The row is defined by positions, not by a cycle.
+  Each host lane sends its marker in the cycle after its own last block
+  before the row, so the four markers can leave in different cycles, and a
+  host lane can be valid in consecutive cycles. The cadence counts blocks
+  sent, so it stands still while the stream is stopped, and a restart after
+  realignment keeps it. A marker row out of cadence would make the host's
+  40GBASE-R receiver lose alignment marker lock. A new cadence starts only after a core reset, a mode
   change of the octet, or while all four of the octet's host lanes are
   disabled, and its first output row is a marker row. A marker's BIP covers
   that host lane's outgoing blocks since its previous marker, the previous
@@ -171,6 +174,11 @@ extra idle block is inserted directly after the next idle block of the
 descrambled stream, and the debt drops by one. Nothing else is inserted or
 deleted, so at any time the inserted idles equal the removed markers less the
 regenerated markers less the debt still pending.
+
+In 40G mode the seven blocks of the descrambled stream that follow an idle
+which caused an insertion cause none, even when they are idles and the debt is
+positive. The debt waits for the first idle after them, so a row of eight
+blocks never carries more than one inserted idle.
 
 The first data block after a stream starts or restarts can be corrupted in its
 first 58 payload bits while the descrambler synchronizes. It is still

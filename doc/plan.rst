@@ -77,10 +77,21 @@ The top (``callisto_mlg``) works on core_clk:
 Rate is restored by count and the output is not paced. For every MLG marker
 removed, one idle block is inserted right after the next idle, less one for every
 40GBASE-R marker regenerated, so each stream leaves at exactly the rate at
-which its lanes arrived. No idle is ever deleted. That limits the marker
+which its lanes arrived. In 40G mode two insertions are at least eight
+blocks of the stream apart. No idle is ever deleted. That limits the marker
 spacing to 16384 blocks, where a 40G stream's removed and regenerated markers
 balance. The host must therefore return credits at the far end's rate plus
 100 ppm.
+
+At 16384 the debt of a 40G stream stays within the few idles of one marker
+row, whatever the stream carries. At a shorter spacing S the stream owes
+one idle for about every 16384(S - 1)/(16384 - S) of its blocks (259 at
+S = 256, 527 at S = 512), and a 10G stream one for every S - 1. A stream
+keeps its rate only while it carries idles at least that often, and in 40G
+mode only idles at least eight blocks apart count. Otherwise the debt grows.
+The debt counter is 12 bits signed, so a debt above 2047 idles wraps and
+4096 owed idles are dropped from the count. The bench stays inside this
+condition.
 
 Lane FIFO
 ~~~~~~~~~
@@ -545,17 +556,46 @@ Cycle  Stage
 =====  ===============================================
 
 An idle inserted ahead of a 10G block takes that block's slot, so the block
-and the rest of its row leave one cycle later, at worst 12. The 40G stream
-units do not yet meet the budget when they insert. An idle that falls in the
-first slot of a cycle goes out alone in the next cycle and costs two cycles,
-a regenerated marker row costs two, and the debt of eight removed markers can
-put eight idles into one row. The last block of a 40G row then leaves 14 to
-16 cycles after cycle 0 with one insertion or a marker row, and 25 with
-eight idles (worked through the stream unit cycle by cycle, not yet run on
-the bench). The fix is to send an inserted idle in the free slot of the
-cycle that triggers it, to insert at most one idle an 8-block row and carry
-the rest of the debt, and to send a marker row four wide. Until then the
-budget holds for rows without insertion (10 to 13) and for 10G rows.
+and the rest of its row leave one cycle later, at worst 12.
+
+A 40G unit sends up to two blocks a cycle on slots 0 and 1, which go to host
+lanes n mod 4 and n+1 mod 4 of the aggregate. Its stream pipeline works like
+this:
+
+- An inserted idle takes the next free slot and never delays the row by more
+  than its own slot. Behind an idle in slot 0 it goes out in slot 1 of the
+  same cycle, and the block that held slot 1 waits a cycle. Behind an idle in
+  slot 1 it goes out in slot 0 of the next cycle, beside the next block.
+- The seven blocks after an idle that caused an insertion cause none (see
+  doc/interface.rst, Streams). A row then carries at most one inserted idle,
+  and its nine blocks leave in five cycles, the last at 14. Debt that is left
+  over waits for later idles, and eight removed markers are paid off over
+  eight such idles.
+- A lane sends its 40GBASE-R marker from its own output register in the
+  cycle after its last block before the marker row, while the data slots go
+  on to the other lanes. The lane's next block is four positions on and
+  leaves two cycles later at the earliest, so a marker row costs no data
+  slot. The marker takes its BIP from the accumulator's input, which already
+  holds that last block.
+
+The latency run measures every block of a 40G row at 10 to 14 cycles, rows
+with an inserted idle, eight idles in one row, seven idles ahead of one block
+and a regenerated marker row inside a row included. The partition phases of
+that run are fixed so that the two octet lanes that share a bank enter their
+lane FIFOs 1.3 to 1.5 ns apart, which meets the condition of no bank
+contention. The run checks it from
+the arrival times and fails if a write in any measured row could wait behind
+another write or a read of its bank. With random phases such a pair can
+collide and one write then waits a cycle. In one run with random phases, 5
+of 8126 rows with an insertion left at 15 cycles. That is what one phase set
+gave, not a bound.
+
+Because markers now go out beside data, an elastic pair can take two writes
+in each of three cycles in a row around a marker row, against two in every
+other cycle before. With the host lanes out of credit and the aggregate
+arriving back to back, this leaves at most two writes waiting in a lane
+queue of three (worked through the queue cycle by cycle, not run on the
+bench).
 
 Each bank decides its write grant a cycle ahead, from the ingress heads and
 the read issue as they will be in the next cycle, and registers it. Deskew
@@ -626,8 +666,10 @@ stood before the deskew latency change (commit 32c3dc3), with the unit
 hierarchy kept, buffers, ties and macros aside. Kept boundaries stop some
 optimization, so its total is 88,433, and the flat synthesis that the flow
 uses gives 82,989. The latency change took 988 cells out of the deskew,
-mostly the deskew wrappers' input registers, and the flat count is now
-82,001.
+mostly the deskew wrappers' input registers, and the flat count fell to
+82,001. The 40G stream unit change brings it to 83,534 in the flow's
+synthesis (16 more registers), 534 over the figure set here and well inside
+the size check's limit of 1.5 times that figure.
 
 ======================  =======  ========
 Top unit                Planned  Measured
@@ -689,7 +731,9 @@ Run             Checks
 ``mode40g``     both octets in 40G, a regenerated marker row per host lane
                 after a realignment and after a core reset, with content,
                 spacing and BIP, idle count, a mode change
-``resets``      each reset alone in mid-traffic and an access right after
+``resets``      each reset alone in mid-traffic and an access right after,
+                and a core reset of 4 cycles, shorter than the lane FIFO
+                flush handshake
 ``gated``       disabled lanes and host lanes through resets and re-enable
 ``bip``         BIP error counts and their clear
 ``relock``      loss and return of block lock on one lane
@@ -697,7 +741,11 @@ Run             Checks
 ``stall``       credit stalls, write-through order, overflow, lane FIFOs
                 backed up by holding core_clk low for 28 to 40 ns at a time
 ``latency``     the bound at the pins and 14 core cycles from the partition
-                output registers for every block of a row, in 10G and 40G
+                output registers for every block of a row, in 10G and 40G,
+                with 40G rows that carry an inserted idle, eight idles, seven
+                idles ahead of one block or a regenerated marker row, and
+                partition phases that keep bank contention out, with a count
+                of bank write waits from the arrival times that must be 0
 ``regs``        every register, strobes, errors and same-cycle collisions,
                 ``ctl_phase`` low in shift mode
 ``vectors``     a case from the reference model in tests/cases/
@@ -707,7 +755,8 @@ In every run the first block of a 10G stream after a core reset, the first
 reset included, must leave its host lane exactly as it was sent on the
 stream's first logical lane. Both scramblers of the unit leave reset at zero,
 so the output scrambler undoes what the descrambler's zero start did to that
-block.
+block. In every 40G run the checker also fails when two inserted idles
+cannot have followed source idles at least 8 source blocks apart.
 
 The lane FIFO has its own unit test (tests/run_fifo_test.sh) at depths 6 and
 12. The project's own scripts cover what ``signoff`` does not measure: the
@@ -737,15 +786,31 @@ covers 99.7% of lines and 100% of branches and catches 28 of 30 mutants (17
 of 20 in control logic) in the top, after the stall run started to back the
 lane FIFOs up.
 
+It was lifted again for the 40G stream unit, whose rows with an inserted idle
+or a regenerated marker row left at up to 17 cycles (design review row 17).
+The unit now inserts into a free slot and sends markers beside the data (see
+Latency), and the latency run covers those rows. With it the bench covers
+99.7% of lines and 99.7% of branches and catches 28 of 30 mutants (17 of 20
+in control logic) in the top. Draw 18, which the old unit's slower rows
+caught in the mode40g run, can no longer be reached (see below). The new
+expressions of the stream unit also moved the control draw, which now holds
+draw 111, a read side flush mutant that clears its flag without the write
+side's acknowledge. The resets run catches it with a core reset of 4 cycles,
+which ends before the acknowledge comes back, so the read pointer is not
+cleared and a marker from before the reset comes out again.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Two former survivors are now caught. The check of the first block after a
-core reset catches top 9 (stream unit 2's local reset stuck off), and the lane
-FIFO overflows of the partition's workload run catch lane_rx 93 (lane FIFO
-full-ahead test stuck at 0). The bench catches 29 of 30 mutants (17 of 20 in
-control logic) in the top and 26 of 30 (18 of 20) in lane_rx. These mutants
-survive, and no pin shows their change.
+Two former survivors are caught since commit ff1e6d3. The check of the first
+block after a core reset catches top 9 (stream unit 2's local reset stuck
+off), and the lane FIFO overflows of the partition's workload run catch
+lane_rx 93 (lane FIFO full-ahead test stuck at 0). With the 40G stream unit
+change the bench catches 28 of 30 mutants (17 of 20 in control logic) in the
+top. The lane_rx figure, 26 of 30 (18 of 20), is from commit ff1e6d3 and was
+not run again with this change. These mutants survive. Top 18 and
+92 need a queue state that no input reaches, and for the others no pin shows
+the change.
 
 =========  =======================================  ==============================================
 Draw       Mutant                                   Why it survives
@@ -755,6 +820,13 @@ top 92     unit 5's queue head on the wrong entry   A 10G unit's queue never hol
                                                     the unit, and an inserted idle holds stage A
                                                     for one cycle, so a block could wait in the
                                                     queue only with a third in flight
+top 18     unit 4's queue count misread at four     The reader starts a unit's rows at most every
+           or more entries                          6 cycles, also behind a core_clk hold, and a
+                                                    40G unit sends a row with its one inserted
+                                                    idle in 5, so a queue never holds more than
+                                                    one block. The depth of 8 stays because it
+                                                    is the reader's credit count, and fewer
+                                                    credits would make the reader wait mid-row
 top 24     bank 2 write enable stuck at 1           The ring reads each entry once and rewrites it
                                                     before any later read
 top 91,    lane clock gate left open, flush busy    The gate only keeps a lane in reset clocked, or

@@ -135,6 +135,7 @@ class StreamUnit:
         self.descrambler = bits.Descrambler()
         self.scrambler = bits.Scrambler()
         self.debt = 0
+        self.hold = 0                                    # 40G: blocks that may not trigger an insertion
         self.removed = 0
         self.inserted = 0
         self.regenerated = 0
@@ -162,10 +163,14 @@ class StreamUnit:
             return
         plain = self.descrambler.block(block)
         self._emit(plain)
-        if bits.is_idle(plain) and self.debt > 0:
+        if bits.is_idle(plain) and self.debt > 0 and self.hold == 0:
             self.debt -= 1
             self.inserted += 1
             self._emit(bits.IDLE_BLOCK)
+            if self.wide:
+                self.hold = 7
+        elif self.hold > 0:
+            self.hold -= 1
 
     def _emit(self, plain):
         self.aggregate.append(plain)

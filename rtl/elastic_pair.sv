@@ -13,8 +13,8 @@ module elastic_pair (
 );
 
   // Three entries cover two 10G lanes that both queue while each of their units sends a block, an
-  // inserted idle and a further block in consecutive cycles. A 40G octet leaves at most one write
-  // waiting in a lane queue.
+  // inserted idle and a further block in consecutive cycles. A 40G octet leaves at most two writes
+  // waiting in a lane queue, around a marker row, whose markers go out beside the data.
   localparam int QUEUE_DEPTH = 3;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);

@@ -76,8 +76,9 @@ module stream_unit #(
 
   // STAGE B STATE
   logic signed [DEBT_BITS-1:0] debt_q;
-  logic                        insert_q;         // idle owed right after the last idle sent
-  logic [1:0]                  marker_pairs_q;   // marker row pairs still to send
+  logic                        insert_q;         // idle owed in slot 0, right after the last block sent
+  logic [2:0]                  insert_hold_q;    // blocks before an idle may trigger again, 40G only
+  logic [3:0]                  marker_lanes_q;   // lanes that send their marker in this cycle
   logic [16:0]                 row_left_q;       // data blocks before the next marker row
   logic [1:0]                  lane_q;           // host lane of the next aggregate block
   logic [57:0]                 scramble_state_q;
@@ -87,29 +88,37 @@ module stream_unit #(
   logic [3:0][7:0]             bip_q;
 
   // STAGE B SELECTION
+  // In 40G mode an inserted idle takes the next free slot: slot 1 behind a trigger in slot 0, or
+  // slot 0 of the next cycle behind a trigger in slot 1, with the held block moving up to slot 1.
   logic       debt_positive;
-  logic       send_markers;
-  logic       send_insert;
+  logic       defer_insert;
   logic       take0;
   logic       take1;
+  logic       eligible0;
+  logic       eligible1;
+  logic [2:0] hold_after0;
   logic       trigger0;
   logic       trigger1;
-  logic       last0;
+  logic       insert_now;
+  logic       valid0;
+  logic       valid1;
   logic [1:0] consume;
   logic [1:0] data_sent;
-  logic       row_done;
 
   assign debt_positive = (debt_q > 0);
-  assign send_markers = wide && (marker_pairs_q != 2'd0);
-  assign send_insert = !send_markers && insert_q;
-  assign take0 = !send_markers && !insert_q && (a_count != 2'd0);
-  assign trigger0 = take0 && a_idle[0] && debt_positive;
-  assign last0 = wide && (row_left_q == 17'd1);
-  assign take1 = WIDE && take0 && wide && (a_count == 2'd2) && !trigger0 && !last0;
-  assign trigger1 = take1 && a_idle[1] && debt_positive;
+  assign defer_insert = !wide || insert_q;
+  assign take0 = (a_count != 2'd0) && (wide || !insert_q);
+  assign eligible0 = !wide || (insert_hold_q == 3'd0);
+  assign trigger0 = take0 && a_idle[0] && debt_positive && eligible0;
+  assign insert_now = trigger0 && !defer_insert;
+  assign take1 = wide && !insert_q && (a_count == 2'd2) && !trigger0;
+  assign hold_after0 = (take0 && (insert_hold_q != 3'd0)) ? insert_hold_q - 3'd1 : insert_hold_q;
+  assign eligible1 = (hold_after0 == 3'd0);
+  assign trigger1 = take1 && a_idle[1] && debt_positive && eligible1;
+  assign valid0 = insert_q || take0;
+  assign valid1 = (wide && insert_q && take0) || insert_now || take1;
   assign consume = 2'(take0) + 2'(take1);
-  assign data_sent = 2'(send_insert) + 2'(take0) + 2'(take1);
-  assign row_done = wide && (((data_sent == 2'd1) && (row_left_q == 17'd1)) || ((data_sent == 2'd2) && (row_left_q == 17'd2)));
+  assign data_sent = 2'(valid0) + 2'(valid1);
 
   // STAGE A LOAD
   logic [1:0]       remaining;
@@ -205,16 +214,37 @@ module stream_unit #(
 
   // SCRAMBLE
   logic [63:0]  scramble_source0;
+  logic [63:0]  scramble_source1;
+  logic [1:0]   header0;
+  logic [1:0]   header1;
   logic [121:0] scrambled0;
   logic [121:0] scrambled1;
 
-  assign scramble_source0 = send_insert ? IDLE_PAYLOAD : a_block[0][65:2];
+  always_comb begin
+    scramble_source0 = a_block[0][65:2];
+    header0 = a_block[0][1:0];
+    scramble_source1 = a_block[1][65:2];
+    header1 = a_block[1][1:0];
+    if (insert_q) begin
+      scramble_source0 = IDLE_PAYLOAD;
+      header0 = mlg_pkg::SYNC_CONTROL;
+      scramble_source1 = a_block[0][65:2];
+      header1 = a_block[0][1:0];
+    end else if (insert_now) begin
+      scramble_source1 = IDLE_PAYLOAD;
+      header1 = mlg_pkg::SYNC_CONTROL;
+    end
+  end
+
   assign scrambled0 = mlg_pkg::scramble(scramble_state_q, scramble_source0);
-  assign scrambled1 = mlg_pkg::scramble(scrambled0[121:64], a_block[1][65:2]);
+  assign scrambled1 = mlg_pkg::scramble(scrambled0[121:64], scramble_source1);
 
   // MARKER ROW
-  // A row follows a data block on lane 3, and lanes 2 and 3 send their markers a cycle after lanes 0 and 1.
-  // A lane's last block therefore reaches its accumulator before the lane's marker is built.
+  // A lane sends its marker in the cycle after its last block of the row. Its next block is four
+  // positions on, at least two cycles later, so the lane's output register is always free for the
+  // marker and the data slots never wait. The marker takes its BIP from the accumulator input, which
+  // already holds the lane's last block. A new cadence sends all four markers in the first cycle out
+  // of reset, while stage A is still empty.
   logic [3:0][7:0]  bip_next;
   logic [3:0][65:0] marker_of_lane;
 
@@ -225,30 +255,26 @@ module stream_unit #(
         bip_next[lane] = mlg_pkg::bip_step(out_marker_q[lane] ? 8'h00 : bip_q[lane], out_block_q[lane]);
       end
       marker_of_lane[lane] = mlg_pkg::marker_block(mlg_pkg::AM40_M0[lane], mlg_pkg::AM40_M1[lane],
-                                                   mlg_pkg::AM40_M2[lane], bip_q[lane]);
+                                                   mlg_pkg::AM40_M2[lane], bip_next[lane]);
     end
   end
 
-  // OUTPUT SELECTION
-  logic [1:0]  lane0;
-  logic [1:0]  lane1;
-  logic        valid0;
-  logic        valid1;
-  logic [65:0] block0;
-  logic [65:0] block1;
+  // ROW END
+  logic       tail0;
+  logic       tail1;
+  logic [1:0] lane0;
+  logic [1:0] lane1;
+  logic [3:0] marker_lanes_next;
 
+  assign tail0 = (row_left_q <= 17'd4);
+  assign tail1 = (row_left_q >= 17'd2) && (row_left_q <= 17'd5);
   assign lane0 = wide ? lane_q : 2'd0;
   assign lane1 = lane0 + 2'd1;
-  assign valid0 = send_markers || send_insert || take0;
-  assign valid1 = send_markers || take1;
 
   always_comb begin
-    if (send_markers) begin
-      block0 = marker_of_lane[lane0];
-      block1 = marker_of_lane[lane1];
-    end else begin
-      block0 = {scrambled0[63:0], send_insert ? mlg_pkg::SYNC_CONTROL : a_block[0][1:0]};
-      block1 = {scrambled1[63:0], a_block[1][1:0]};
+    for (int lane = 0; lane < 4; lane++) begin
+      marker_lanes_next[lane] = wide && ((valid0 && tail0 && (lane0 == 2'(lane)))
+                                         || (valid1 && tail1 && (lane1 == 2'(lane))));
     end
   end
 
@@ -260,8 +286,8 @@ module stream_unit #(
     if (trigger0 || trigger1) begin
       debt_change = debt_change - 1;
     end
-    if (send_markers) begin
-      debt_change = debt_change - 2;
+    if (marker_lanes_q[0]) begin
+      debt_change = debt_change - 4;
     end
   end
 
@@ -269,31 +295,31 @@ module stream_unit #(
     if (!unit_rst_n) begin
       debt_q <= '0;
       insert_q <= 1'b0;
-      marker_pairs_q <= wide ? 2'd2 : 2'd0;
+      insert_hold_q <= '0;
+      marker_lanes_q <= wide ? 4'hF : 4'h0;
       row_left_q <= ROW_DATA_BLOCKS;
       lane_q <= '0;
       scramble_state_q <= '0;
     end else begin
       debt_q <= debt_q + debt_change;
+      insert_q <= (trigger0 && defer_insert) || trigger1;
       if (trigger0 || trigger1) begin
-        insert_q <= 1'b1;
-      end else if (send_insert) begin
-        insert_q <= 1'b0;
+        insert_hold_q <= 3'd7;
+      end else if (take1 && (hold_after0 != 3'd0)) begin
+        insert_hold_q <= hold_after0 - 3'd1;
+      end else begin
+        insert_hold_q <= hold_after0;
       end
-      if (send_markers) begin
-        marker_pairs_q <= marker_pairs_q - 2'd1;
-      end else if (row_done) begin
-        marker_pairs_q <= 2'd2;
-      end
-      if (row_done) begin
-        row_left_q <= ROW_DATA_BLOCKS;
+      marker_lanes_q <= marker_lanes_next;
+      if (wide && (17'(data_sent) >= row_left_q)) begin
+        row_left_q <= row_left_q + ROW_DATA_BLOCKS - 17'(data_sent);
       end else if (wide) begin
         row_left_q <= row_left_q - 17'(data_sent);
       end
-      lane_q <= lane_q + 2'(valid0) + 2'(valid1);
-      if (take1) begin
+      lane_q <= lane_q + data_sent;
+      if (valid1) begin
         scramble_state_q <= scrambled1[121:64];
-      end else if (take0 || send_insert) begin
+      end else if (valid0) begin
         scramble_state_q <= scrambled0[121:64];
       end
     end
@@ -306,14 +332,17 @@ module stream_unit #(
         out_marker_q[lane] <= 1'b0;
         bip_q[lane] <= '0;
       end else begin
-        out_valid_q[lane] <= (lane < LANES) && ((valid0 && (lane0 == 2'(lane))) || (valid1 && (lane1 == 2'(lane))));
-        out_marker_q[lane] <= send_markers;
+        out_valid_q[lane] <= (lane < LANES) && (marker_lanes_q[lane] || (valid0 && (lane0 == 2'(lane)))
+                                                || (valid1 && (lane1 == 2'(lane))));
+        out_marker_q[lane] <= marker_lanes_q[lane];
         bip_q[lane] <= bip_next[lane];
       end
-      if (valid0 && (lane0 == 2'(lane))) begin
-        out_block_q[lane] <= block0;
+      if (marker_lanes_q[lane]) begin
+        out_block_q[lane] <= marker_of_lane[lane];
+      end else if (valid0 && (lane0 == 2'(lane))) begin
+        out_block_q[lane] <= {scrambled0[63:0], header0};
       end else if (valid1 && (lane1 == 2'(lane))) begin
-        out_block_q[lane] <= block1;
+        out_block_q[lane] <= {scrambled1[63:0], header1};
       end
     end
   end

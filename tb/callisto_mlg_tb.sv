@@ -23,6 +23,10 @@ package callisto_mlg_tb_pkg;
   // Core cycles from the partition output register to the host register
   localparam int LATENCY_CYCLES = 14;
 
+  // Events that the latency run counts in a 40G row
+  localparam string EVENT_NAMES [4] = '{"with an inserted idle", "with a regenerated marker row inside",
+                                        "after eight idles", "with seven idles ahead of one block"};
+
   // Marker recognition script: near-miss markers, and a valid pair closer than a spacing
   localparam int NEAR_MARKERS = 140;
   localparam int PAIR_FIRST = 150;
@@ -130,6 +134,8 @@ package callisto_mlg_tb_pkg;
     logic [1:0] header_flips [20];  // header bits sent inverted since the last marker
     int     bip_expected [20];
     int     next_row;
+    bit     idle_script = 1'b0;     // 40G sources follow script_idle
+    int     script_from = -1;       // first marker row of the script
     bit     record_timing = 1'b0;
     real    row_end [20][ROW_RING];  // sampling time of the last bit of a row, per flat lane
     int     row_end_row [20][ROW_RING];
@@ -220,6 +226,39 @@ package callisto_mlg_tb_pkg;
       return blk;
     endfunction
 
+    // An idle at a scripted position, outside the frame sequence.
+    function block_t source_idle(int slot);
+      src_pos[slot]++;
+      return idle_block();
+    endfunction
+
+    // Idle at position t of a 40G row. Idles come only in the even rows 2 to 16 after each marker
+    // row: eight idles, one idle at positions 0, 1 and 6, seven idles ahead of one block, idles at
+    // 0 and 2, and one idle at 0 twice more. That is one idle to insert in each of these rows, 8 a
+    // spacing, as many as the marker row adds to the debt. The rows between carry data only.
+    // The script starts one spacing after the stream starts, so the 4 idles owed at the start
+    // stay owed, and a regenerated marker row then falls 4 blocks into the data row after a marker
+    // row, ahead of that row's last four blocks.
+    function bit script_idle(int row, int t);
+      if (!idle_script || script_from < 0 || row < script_from) return 1'b0;
+      case (row % spacing_blocks)
+        2: return 1'b1;
+        4, 14, 16: return t == 0;
+        6: return t == 1;
+        8: return t == 6;
+        10: return t < 7;
+        12: return t == 0 || t == 2;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    function block_t source_40g(int slot, int row, int t);
+      if (!idle_script) return source_block(slot, row);
+      if (script_idle(row, t)) return source_idle(slot);
+      src_idle_left[slot] = 0;
+      return source_block(slot, row);
+    endfunction
+
     function block_t scramble_block(int slot, block_t blk);
       logic [121:0] result;
       result = scramble(tx_scrambler[slot], blk[65:2]);
@@ -242,6 +281,7 @@ package callisto_mlg_tb_pkg;
       for (int m = 0; m < 2; m++) begin
         if (row == tx_switch_row[m]) begin
           tx_octet_40g[m] = tx_switch_to[m];
+          script_from = row + spacing_blocks;
           for (int slot = 4 * m; slot < 4 * m + 4; slot++) begin
             src_epoch[slot] = (src_epoch[slot] + 1) % 4;
             reset_source(slot);
@@ -268,7 +308,7 @@ package callisto_mlg_tb_pkg;
         for (int m = 0; m < 2; m++) begin
           if (tx_octet_40g[m]) begin
             for (int t = 0; t < 8; t++) begin
-              blocks[8 * m + 2 * (t % 4) + t / 4] = scramble_block(4 * m, source_block(4 * m, row));
+              blocks[8 * m + 2 * (t % 4) + t / 4] = scramble_block(4 * m, source_40g(4 * m, row, t));
             end
           end
         end
@@ -506,6 +546,8 @@ package callisto_mlg_tb_pkg;
     int     chk_seg_marks [10];
     int     chk_seg_idles [10];
     int     chk_seg_regen [10];
+    longint chk_last_pos [10];    // source position of the last matched block
+    longint chk_trigger_pos [10]; // earliest source position of the last idle that caused an insertion
     int     chk_debt_min [10];
     int     chk_debt_max [10];
     bit     chk_debt_reported [10];
@@ -518,6 +560,14 @@ package callisto_mlg_tb_pkg;
     int     cycles_max [10][8];
     int     cycles_rows [10][8];
     int     cycles_skipped [10];
+    int     bank_waits [10];              // measured rows in which a bank write waits
+    int     chk_inserted [10];            // inserted idles ahead of the last matched block
+    int     row_now [10];                 // row of the last measured block
+    int     row_inserted [10];            // inserted idles ahead of that row
+    int     row_regen [10];               // regenerated markers ahead of its first block
+    int     last_inserted [10];
+    int     event_rows [10][4];           // rows measured per event, see EVENT_NAMES
+    int     event_max [10][4];
     logic [19:0] slot_lanes [10];
 
     block_t rx40_ring [10][HOST_RING];
@@ -583,6 +633,7 @@ package callisto_mlg_tb_pkg;
       int inserted;
       int removed;
       int debt;
+      longint trigger;
       bit jump;
       epoch = chk_epoch[slot];
       entry = rec_at(slot, epoch, index);
@@ -617,11 +668,32 @@ package callisto_mlg_tb_pkg;
         chk_debt_min[slot] = 0;
         chk_debt_max[slot] = 0;
         chk_debt_reported[slot] = 1'b0;
+        chk_inserted[slot] = 0;
+        chk_trigger_pos[slot] = longint'(entry.pos) - 8;
       end else begin
         source_idles = (longint'(entry.pos) - index) - chk_seg_base[slot];
         inserted = chk_seg_idles[slot] - int'(source_idles);
         removed = int'(entry.marks) - chk_seg_marks[slot];
         debt = removed - chk_seg_regen[slot] - inserted;
+
+        // Insertion spacing, 40G only
+        // Each idle inserted since the last matched block follows one of the source idles between
+        // the two, and every idle that causes an insertion is at least 8 source blocks after the
+        // previous one. Placing each at the earliest idle that qualifies shows whether any order fits.
+        if (slot < 8 && rx_octet_40g[slot / 4]) begin
+          for (int n = chk_inserted[slot]; n < inserted; n++) begin
+            trigger = chk_trigger_pos[slot] + 8;
+            if (trigger <= chk_last_pos[slot]) trigger = chk_last_pos[slot] + 1;
+            if (trigger >= longint'(entry.pos)) begin
+              fail($sformatf("slot %0d: two inserted idles less than 8 source blocks apart before index %0d", slot,
+                             index));
+              chk_trigger_pos[slot] = longint'(entry.pos) - 1;
+              break;
+            end
+            chk_trigger_pos[slot] = trigger;
+          end
+        end
+        chk_inserted[slot] = inserted;
         if (debt < chk_debt_min[slot]) chk_debt_min[slot] = debt;
         if (debt > chk_debt_max[slot]) chk_debt_max[slot] = debt;
         if (inserted < 0 && !chk_debt_reported[slot]) begin
@@ -639,6 +711,7 @@ package callisto_mlg_tb_pkg;
       end
       chk_expect[slot] = index + 1;
       chk_last_index[slot] = index;
+      chk_last_pos[slot] = longint'(entry.pos);
       chk_idles_since[slot] = 0;
       chk_matched[slot]++;
       chk_last_time[slot] = $realtime;
@@ -681,6 +754,18 @@ package callisto_mlg_tb_pkg;
       real row_edge;
       int block;
       int cycles;
+      bit events [4];
+      if (int'(entry.row) != row_now[slot]) begin
+        row_now[slot] = int'(entry.row);
+        count_bank_waits(slot, int'(entry.row));
+        row_inserted[slot] = last_inserted[slot];
+        row_regen[slot] = chk_seg_regen[slot];
+      end
+      last_inserted[slot] = chk_inserted[slot];
+      events[0] = chk_inserted[slot] > row_inserted[slot];
+      events[1] = chk_seg_regen[slot] > row_regen[slot];
+      events[2] = script_idle(int'(entry.row) - 1, 7) && script_idle(int'(entry.row) - 1, 0);
+      events[3] = script_idle(int'(entry.row), 6) && script_idle(int'(entry.row), 0);
       position = (last_bit + 5.0 * rx_period) / core_period + 0.5;
       if (position - $floor(position) < 0.002 / core_period || $ceil(position) - position < 0.002 / core_period) begin
         cycles_skipped[slot]++;
@@ -692,15 +777,103 @@ package callisto_mlg_tb_pkg;
       if (cycles_rows[slot][block] == 0 || cycles < cycles_min[slot][block]) cycles_min[slot][block] = cycles;
       if (cycles_rows[slot][block] == 0 || cycles > cycles_max[slot][block]) cycles_max[slot][block] = cycles;
       cycles_rows[slot][block]++;
+      for (int e = 0; e < 4; e++) begin
+        if (events[e] && block == 7) event_rows[slot][e]++;
+        if (events[e] && cycles > event_max[slot][e]) event_max[slot][e] = cycles;
+      end
       if (cycles > LATENCY_CYCLES) begin
         fail($sformatf("slot %0d: block %0d of row %0d on its host lane %0d core cycles after the partitions, bound %0d",
                        slot, block, int'(entry.row), cycles, LATENCY_CYCLES));
       end
     endfunction
 
+    // BANK CONTENTION
+    // The bench cannot see the banks, so it finds every write that waits from the arrival times.
+    // Two lanes of one bank whose blocks enter their lane FIFOs between the same two core_clk edges
+    // reach the bank in the same cycle, and a write within 2 ps of an edge is taken as possibly
+    // either side. A row is read from its banks 6 to 10 cycles after its last FIFO write, so a
+    // block that enters the FIFO of one of those banks 2 to 9 cycles after that write may wait
+    // behind a read.
+    function real fifo_write_time(int f, int row);
+      if (row_end_row[f][row % ROW_RING] != row) return -1.0;
+      return row_end[f][row % ROW_RING] + 5.0 * rx_period;
+    endfunction
+
+    function bit same_write_cycle(real first, real second);
+      real position [2];
+      bit tie;
+      if (first < 0.0 || second < 0.0 || first - second >= core_period || second - first >= core_period) return 1'b0;
+      position[0] = first / core_period + 0.5;
+      position[1] = second / core_period + 0.5;
+      tie = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (position[k] - $floor(position[k]) < 0.002 / core_period) tie = 1'b1;
+        if ($ceil(position[k]) - position[k] < 0.002 / core_period) tie = 1'b1;
+      end
+      return tie || $floor(position[0]) == $floor(position[1]);
+    endfunction
+
+    function void count_bank_waits(int slot, int row);
+      logic [19:0] measured;
+      real row_write;
+      real own;
+      real other;
+      real since_row;
+      bit wait_seen;
+      measured = '0;
+      for (int s = 0; s < 10; s++) begin
+        if (latency_check[s]) measured |= slot_lanes[s];
+      end
+      row_write = 0.0;
+      for (int f = 0; f < 20; f++) begin
+        if (slot_lanes[slot][f] && fifo_write_time(f, row) > row_write) row_write = fifo_write_time(f, row);
+      end
+      wait_seen = 1'b0;
+      for (int f = 0; f < 20; f++) begin
+        if (!measured[f]) continue;
+
+        // Write against write, each pair of blocks once
+        own = fifo_write_time(f, row);
+        for (int g = 4 * (f / 4); g < 4 * (f / 4) + 4; g++) begin
+          if (g == f || !measured[g]) continue;
+          for (int r = row - 1; r <= row; r++) begin
+            if (r == row && g < f) continue;
+            other = fifo_write_time(g, r);
+            if (same_write_cycle(own, other)) wait_seen = 1'b1;
+          end
+        end
+
+        // Write against the reads of this row
+        if ((slot_lanes[slot] & (20'hF << (4 * (f / 4)))) != '0) begin
+          since_row = fifo_write_time(f, row + 1) - row_write;
+          if (since_row > 2.0 * core_period && since_row < 9.0 * core_period) wait_seen = 1'b1;
+        end
+      end
+      if (wait_seen) bank_waits[slot]++;
+    endfunction
+
     function void reset_cycles(int slot);
       cycles_skipped[slot] = 0;
+      bank_waits[slot] = 0;
       for (int b = 0; b < 8; b++) cycles_rows[slot][b] = 0;
+      row_now[slot] = -1;
+      last_inserted[slot] = 0;
+      for (int e = 0; e < 4; e++) begin
+        event_rows[slot][e] = 0;
+        event_max[slot][e] = 0;
+      end
+    endfunction
+
+    // Rows of a 40G stream measured behind each event, counted at their last block.
+    function void report_events(int slot, int needed [4]);
+      for (int e = 0; e < 4; e++) begin
+        note($sformatf("40G stream %0d: %0d rows %s, every block at most %0d core cycles after the partitions",
+                       slot, event_rows[slot][e], EVENT_NAMES[e], event_max[slot][e]));
+        if (event_rows[slot][e] < needed[e]) begin
+          fail($sformatf("40G stream %0d: %0d rows %s measured, %0d needed", slot, event_rows[slot][e], EVENT_NAMES[e],
+                         needed[e]));
+        end
+      end
     endfunction
 
     // Every block of the row must have been measured often enough.
@@ -715,6 +888,12 @@ package callisto_mlg_tb_pkg;
         end
       end
       note($sformatf("%s stream %0d: %0d blocks left out at a tie of clock edges", what, slot, cycles_skipped[slot]));
+      if (bank_waits[slot] != 0) begin
+        fail($sformatf("%s stream %0d: %0d measured rows with a write wait in a deskew bank", what, slot,
+                       bank_waits[slot]));
+      end else begin
+        note($sformatf("%s stream %0d: no measured row with a write wait in a deskew bank", what, slot));
+      end
     endfunction
 
     // REPLAY
@@ -2189,6 +2368,40 @@ module callisto_mlg_tb;
     check_credits_spent(what);
   endtask
 
+  // A core reset as short as the interface allows ends long before the lane FIFO flush handshake
+  // has gone round to the rx_clk side and back, so each side must hold its request until answered.
+  // It lands three blocks after a marker row on flat lane 16, another FIFO than the long reset's,
+  // and that marker must not come out again.
+  task automatic short_core_reset_case(input string what);
+    int jumps [10];
+    logic [9:0] live;
+    logic [19:0] marker_dropped;
+    longint release_cycle;
+    int phase;
+    while (bench.lane_last_row[16] % bench.spacing_blocks != 3) wait_cycles(1);
+    marker_dropped = '0;
+    for (int f = 0; f < 20; f++) begin
+      phase = bench.lane_last_row[f] % bench.spacing_blocks;
+      marker_dropped[f] = phase >= 3 && phase <= bench.spacing_blocks - 64;
+    end
+    live = bench.live_slots();
+    bench.snapshot_jumps(jumps);
+    bench.open_gap(live, '1);
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    core_rst_n = 1'b1;
+    release_cycle = bench.cycle;
+    check_host_ready_rise(release_cycle, what);
+    #(150.0);
+    for (int f = 0; f < 20; f++) begin
+      if (marker_dropped[f]) expect_reg(REG_LANE_MAP + 12'(4 * f), 32'h0, {what, ", marker from before the reset"});
+    end
+    wait_restart(live, jumps, 9000.0, what);
+    bench.close_gap(live);
+    expect_reg(REG_ALIGN_LOSS, 32'h0, what);
+    check_credits_spent(what);
+  endtask
+
   // A credit that the design lost, for example one in the first cycle of
   // host_ready, shows as a count that never drains once the host stops granting.
   task automatic check_credits_spent(input string what);
@@ -2290,6 +2503,8 @@ module callisto_mlg_tb;
 
     core_reset_case("core_rst_n");
     check_flowing(live, 500.0, "after core_rst_n");
+    short_core_reset_case("core_rst_n for 4 cycles");
+    check_flowing(live, 500.0, "after core_rst_n for 4 cycles");
     axi_reset_case(1'b0, "axi_aresetn");
     check_flowing(live, 500.0, "after axi_aresetn");
     for (int p = 0; p < 4; p++) begin
@@ -2636,9 +2851,16 @@ module callisto_mlg_tb;
   endtask
 
   // LATENCY
+  // The bound holds without bank contention. Octet lanes that share a bank come from neighbouring
+  // partitions, so those partitions run 1.3 to 1.5 ns apart and never write one bank in the same
+  // cycle. A row's reads end long before the next row's first write arrives. The checker counts
+  // every write wait from the arrival times, and report_cycles fails on any.
   task automatic run_latency();
     logic [19:0] octet_lanes;
     int octet_flats [8] = '{0, 5, 4, 9, 10, 14, 15, 16};
+    int needed [4] = '{40, 1, 10, 10};
+    int start_row;
+    int first_row;
     bench.spacing_blocks = 256;
     bench.identity_lanes();
     octet_lanes = '0;
@@ -2648,13 +2870,13 @@ module callisto_mlg_tb;
     end
     bench.place(10, 12);
     bench.place(11, 17);
-    bench.random_phases();
+    bench.rx_phase = '{0.15, 1.65, 0.35, 1.85};
     bench.record_timing = 1'b1;
     bench.credit_window[0] = 64;
     bench.credit_period[0] = 1;
     bench.credit_window[5] = 64;
     bench.credit_period[5] = 1;
-    start_watchdog(45000.0);
+    start_watchdog(160000.0);
     start_bench();
 
     // 10G streams 0 and 5 alone, on flat lanes 0 and 5 and on 12 and 17, one
@@ -2675,7 +2897,11 @@ module callisto_mlg_tb;
       bench.report_cycles(s, 2, "10G");
     end
 
-    // 40G stream of octet 0 alone.
+    // 40G stream of octet 0 alone, with scripted idles after every MLG marker row, until its first
+    // regenerated marker row after the start row has passed. That row comes 16384 blocks a host lane
+    // after the start, about 105 us. Stream 5 loses its lanes here.
+    bench.idle_script = 1'b1;
+    bench.open_gap(10'h020, '0);
     reg_write(REG_LANE_ENABLE, 32'(octet_lanes));
     wait_marker_lock(octet_lanes, 16000.0, "octet 0 lanes");
     bench.credit_window[1] = 64;
@@ -2691,10 +2917,18 @@ module callisto_mlg_tb;
     bench.latency_check[0] = 1'b1;
     wait_started(10'h001, 10000.0, "40G start");
     bench.close_gap(10'h001);
-    #(3000.0);
+    start_row = int'(bench.rec_at(0, bench.chk_epoch[0], bench.chk_seg_start[0]).row);
+    first_row = bench.script_from - bench.spacing_blocks + 1;
+    if (start_row != first_row) begin
+      bench.fail($sformatf("40G latency: stream started at row %0d, not on row %0d, the first after the switch",
+                           start_row, first_row));
+    end
+    wait_am40_checked(2'b01, 1, 120000.0, "40G latency");
+    #(200.0);
     bench.note($sformatf("40G latency at most %0.3f ns, bound %0.3f ns", bench.latency_max[0],
                    6.0 * bench.rx_period + 19.0 * bench.core_period));
     bench.report_cycles(0, 8, "40G");
+    bench.report_events(0, needed);
   endtask
 
   // REGISTERS

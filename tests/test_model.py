@@ -213,6 +213,20 @@ def test_40g_markers_every_16384_blocks():
     assert received[1:] == non_idle(source)[1:len(received)]
 
 
+@pytest.mark.parametrize("unit_number, host_lanes, inserted", [(0, [0, 1, 2, 3], 3), (1, [1], 8)])
+def test_40g_insertions_at_least_eight_blocks_apart(unit_number, host_lanes, inserted):
+    unit = StreamUnit(unit_number, host_lanes)
+    unit.start()
+    scrambler = bits.Scrambler()
+    for _ in range(8):
+        unit.push(bits.mlg_marker(0, 0), True)
+    for _ in range(20):
+        unit.push(scrambler.block(bits.IDLE_BLOCK), False)
+    # a 40G unit owes 4 after its start row and takes idles 0, 8 and 16; a 10G unit takes eight in a row
+    assert unit.inserted == inserted
+    assert len(unit.aggregate) == 20 + inserted
+
+
 def test_40g_marker_cadence_runs_on_across_a_restart():
     rng = random.Random(11)
     unit = StreamUnit(0, [0, 1, 2, 3])
