@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Threads for signoff runs: half the machine, 4 to 8, since CI runs two
+# streams side by side.
+NUM_CORES ?= $(shell n=$$(( $$(nproc) / 2 )); [ $$n -lt 4 ] && n=4; [ $$n -gt 8 ] && n=8; echo $$n)
 
 # TESTS
 # make test is what CI runs, in two streams side by side. One runs the model's

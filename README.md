@@ -13,7 +13,7 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, and r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11; the top was still being routed when this was written). "CI" is `make test` on ff1e6d3 and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, and r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11; the top was still being routed when this was written). "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | Blocks lost, duplicated or reordered | none | none in all twelve runs; none at zero delay on the synthesized netlists and on r09's routed netlists | CI; runs/workload.rst |
 | Line and branch coverage | 90% each | 99.7%, 99.7% | CI |
 | Mutants caught, top | 85%, and 70% in control logic | 28 of 30, 17 of 20 | CI |
-| Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r13, ff1e6d3 |
+| Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r14 function run, 1afb35c |
 | Latency, partition output to host lane | at most 14 core cycles for every block | 10 to 14 on the bench, 40G rows with an inserted idle, eight idles, seven idles ahead of one block or a regenerated marker row included, with no bank write wait in any measured row | bench latency; design review row 17 |
 | Latency at the pins, lanes aligned | 6 rx_clk + 19 core_clk (37.6 ns) | 32.5 ns (40G), 29.5 ns (10G) | bench latency |
 | lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r13, ab08a12 (the same as r11) |
@@ -84,6 +84,6 @@ Open (the timing and slew items stand in signoff/pending with their figures):
 - the top's timing after routing (r12): setup -11.9 ps at SS over 5 endpoints, hold -0.4 ps at FF over 2 scan inputs, and 2 pins up to 8 ps over the slew limit. The timing ECO stage, which `make signoff` includes, has not run on the top. r13 repaired setup on the global routes to +10.2 ps (r12: -4.8 ps), but its detailed routing did not finish.
 - the routed top (r12) is built from the RTL before the stream unit change, so its synthesis, layout and sign-off figures must be made again
 - the top's whole `signoff run` in one piece and its `--release` run. Every check ran on r12 in three parts, with the function checks in CI, and only slack and electrical fail.
-- mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches). The lane_rx figures were not run again with the stream unit change.
+- mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
 - the lane FIFO overflow runs only in the partition's own bench (`+overflow`) and reaches the FIFOs of partitions 0 and 1, so a mutant of the top's draw in a FIFO of partition 2 or 3 meets no overflow
