@@ -43,10 +43,32 @@ report_figures before
 remove_fillers
 log_cmd global_route -start_incremental
 
+# Cells and connections before repair, to find the nets whose pins change.
 set block [ord::get_db_block]
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  set name [$inst getName]
+  dict set masters $name [[$inst getMaster] getName]
+  dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set connections [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set connections [$net getName] [net_pins $net]
+  }
 }
 
 set setup_margin 0
@@ -127,38 +149,142 @@ foreach inst $locked {
 }
 
 # WIRES
-# Every signal net is routed again from its guides, as in the base route
-# (about 90 minutes on the top). Routing only the changed nets left
-# violations that the router would not clear (361 on lane_rx), since wires
-# of untouched nets kept the new pins' access points. Routing the nets within
-# 2 um of the change as well (494 nets for 4 hold buffers on lane_rx) took
-# as long as the whole route and then stopped on DRT-1231 at the scan enable
-# of an untouched flop. A round that changes no cell keeps its wires.
-log_cmd global_route -end_incremental
-if { $added + $resized + $removed > 0 } {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+# Only the nets whose pins changed or moved lose their wires: nets of added,
+# resized and moved cells, and nets that gained or lost a pin. Every other
+# net keeps its guides and its wires.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName]
+       && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set changed_nets [$net getName] $net
     }
   }
-  utl::info FLW 894 "eco: $rerouted nets rerouted"
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![$net isSpecial] && (![dict exists $connections $name]
+       || [dict get $connections $name] ne [net_pins $net]) } {
+    dict set changed_nets $name $net
+  }
+}
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  lappend route_args -verbose 1
+proc destroy_wires { nets } {
+  set count 0
+  foreach net $nets {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+
+# The incremental global route takes the wires off every net it reroutes,
+# so this matters only for a net it would leave alone.
+destroy_wires [dict values $changed_nets]
+set rerouted [dict size $changed_nets]
+log_cmd global_route -end_incremental
+
+# LOCAL ROUTE
+# The router is stepped by hand. On a routed block its own schedule spends
+# the first three passes on the nets without wires alone, each over every
+# clip of the die (15 minutes on lane_rx), and those passes cannot move the
+# untouched wires that the new ones run into. One such pass is kept, and the
+# DRC passes that follow rip up any net in a violation and visit only the
+# clips that have one.
+proc route_locally { route_args } {
+  log_cmd detailed_route {*}$route_args -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  foreach {drc_cost fixed_cost} {8 16 16 24 32 80} {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      if { [drt::detailed_route_num_drvs] == 0 } {
+        break
+      }
+      drt::step_dr 7 $offset 8 $drc_cost 32 $fixed_cost 0.95 0 0
+    }
+  }
+  drt::step_end
+}
+
+# A route can stop on a pin without an access point (DRT-1231) at a net that
+# was not touched, once it rips that net up. The nets the router names then
+# lose their wires too and the route runs again, a few times at most. A
+# route that ends with violations, or a net it cannot name, leads to the
+# whole reroute below.
+set path none
+if { $added + $resized + $removed > 0 } {
+  set path local
+  set attempts 0
+  set retries 2
+  utl::info FLW 894 "eco: $rerouted nets rerouted"
+  while { 1 } {
+    incr attempts
+    set route_log $::env(LOG_DIR)/eco_route_$attempts.log
+    if { ![catch { tee -file $route_log [list route_locally $route_args] } message] } {
+      set violations [drt::detailed_route_num_drvs]
+      utl::info FLW 896 "eco: local route $attempts, $violations routing violations"
+      if { $violations > 0 } {
+        set path whole
+      }
+      break
+    }
+    set named {}
+    set stream [open $route_log]
+    foreach line [split [read $stream] "\n"] {
+      if { [regexp {\[ERROR DRT-\d+\] Pin (\S+) } $line -> pin]
+           || [regexp {\[ERROR DRT-\d+\] .*access point for (\S+?)\.?$} $line -> pin] } {
+        set iterm [$block findITerm $pin]
+        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+          lappend named [$iterm getNet]
+        }
+      }
+    }
+    close $stream
+    set extra [destroy_wires $named]
+    utl::warn FLW 898 "eco: local route $attempts stopped ($message), $extra more nets rerouted"
+    incr rerouted $extra
+    if { $extra == 0 || $attempts > $retries } {
+      set path whole
+      break
+    }
+  }
+}
+
+# WHOLE REROUTE
+# Every signal net is routed again from its guides, as in the base route
+# (about 90 minutes on the top).
+if { $path eq "whole" } {
+  set rerouted [destroy_wires [$block getNets]]
+  utl::info FLW 894 "eco: whole reroute, $rerouted nets rerouted"
   log_cmd detailed_route {*}$route_args
-  utl::info FLW 896 "eco: [drt::detailed_route_num_drvs] routing violations"
-} else {
+}
+
+if { $path eq "none" } {
   utl::info FLW 894 "eco: no cell changed, so the routed wires stand"
+} else {
+  set violations [drt::detailed_route_num_drvs]
+  utl::info FLW 896 "eco: $path route, $rerouted nets rerouted, $violations routing violations"
+  if { $violations > 0 } {
+    utl::error FLW 895 "eco: $violations routing violations remain"
+  }
 }
 if { ![design_is_routed] } {
   utl::error FLW 897 "eco: nets are left unrouted"
