@@ -26,6 +26,7 @@ r11  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0       
 r12  callisto_mlg  GDS, signoff        -0.012    -0.033      -0.0004    0         0    48,444 um2, 99,194 cells     r12_top_route.rst
 r13  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r13_rebuild.rst
 r13  callisto_mlg  global route        +0.010    -           +0.010     0         -    as r12 to the global routes  r13_rebuild.rst
+r14  callisto_mlg  GDS, signoff        -0.020    -0.241      -0.0019    0         0    48,589 um2, 101,731 cells    r14_top_route.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be

@@ -119,6 +119,8 @@ Routed netlists (r09 top, r06          1.5604      16,384         PASS     593  
 lane_rx), RTL of 0089ce4
 Routed netlists (r12 top, r11          1.5606      16,386         PASS     640    19
 lane_rx), RTL of 6d6919d, +100 ppm
+Routed netlists (r14 top, r11          1.5606      16,386         PASS     688    20
+lane_rx), RTL of 1afb35c, +100 ppm
 =====================================  ==========  =============  =======  =====  ==========
 
 ``signoff run signoff/callisto_mlg.toml --only bench`` passed all twelve runs
@@ -199,4 +201,8 @@ What was not run
   random starts (seeds 1 and 2 on 0089ce4, seeds 1, 2 and 5 on 661f815).
 - The routed netlists of r12 (RTL of 6d6919d) ran with the bench at +100 ppm
   (``make gate-workload``, top SHA-1 55b4d78d457c9ff901a34ae9246750eeef6c1746).
+  Those of r14 (RTL of 1afb35c) ran with the bench of that commit (top SHA-1
+  355c3bd2e2a8a93605304c2e83e368900f11825e, lane_rx fa0a47b5 as before). On
+  each host lane 1,260 to 1,327 blocks were checked in order, with one
+  stream start.
 - The netlists were simulated at zero delay only, with no timing annotation.
