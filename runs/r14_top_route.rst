@@ -80,8 +80,16 @@ Every other check passed: lvs, ir (1.58% on VDD, 1.43% on VSS), routing,
 clocks, gatesim, rtl, equiv, mutants (28 of 30, 17 of 20) and the rest.
 ``levels`` failed because lane_rx's last whole run was made on the RTL of
 122c11b, and the partition's design files have changed since (a comment in
-the elastic pair). A whole lane_rx run on the current commit was started
-after the top's.
+the elastic pair). lane_rx was then run whole on the same layout (r11's, as in
+r13)::
+
+    SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/callisto_mlg.toml --only levels`` passed after it
+(1 of 1 items). The partition's run started before a bench edit that merges
+the two core reset cases into one task, and that edit was in the tree for
+part of the run. The edit gives the same bench figures, mutants (28 of 30,
+17 of 20, the same survivors) and coverage on the top.
 
 The 65 slew pins are the loads of one net, 114 pins behind a BUFx10
 (``place10927``), which the repair on the global routes passed on the
@@ -175,5 +183,6 @@ Open after r14
   read registers at 487.2 ps. The tree of unit 0 must be fixed at its
   cause (a feed buffer or a shallower gated tree), then judged at the tree
   step, before the next route.
-- The ECO has not run on the top, so ``make signoff`` has not been run in
-  one piece, and no ``--release`` run has been made on r14.
+- The ECO had not finished on the top when this record was written, so
+  ``make signoff`` has not been run in one piece, and no ``--release`` run
+  has been made on r14. The hand-off views are still those of r12.

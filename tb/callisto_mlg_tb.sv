@@ -2326,18 +2326,20 @@ module callisto_mlg_tb;
     end
   endtask
 
-  task automatic core_reset_case(input string what);
+  // The reset lands three blocks after a marker row on the given flat lane, so
+  // that marker is still in that lane FIFO's storage when the FIFO is flushed.
+  // Lanes that passed the marker row before the reset must not report it again
+  // afterwards. A short reset, as short as the interface allows, ends long
+  // before the lane FIFO flush handshake has gone round to the rx_clk side and
+  // back, so each side must hold its request until answered.
+  task automatic core_reset_case(input string what, input int aim_lane = 19, input bit short_reset = 1'b0);
     int jumps [10];
     logic [9:0] live;
     logic [19:0] marker_dropped;
     longint release_cycle;
     int phase;
 
-    // The reset lands three blocks after a marker row on flat lane 19, so that
-    // marker is still in that lane FIFO's storage when the FIFO is flushed.
-    // Lanes that passed the marker row before the reset must not report it
-    // again afterwards.
-    while (bench.lane_last_row[19] % bench.spacing_blocks != 3) wait_cycles(1);
+    while (bench.lane_last_row[aim_lane] % bench.spacing_blocks != 3) wait_cycles(1);
     marker_dropped = '0;
     for (int f = 0; f < 20; f++) begin
       phase = bench.lane_last_row[f] % bench.spacing_blocks;
@@ -2348,47 +2350,16 @@ module callisto_mlg_tb;
     bench.open_gap(live, '1);
     core_rst_n = 1'b0;
     wait_cycles(4);
-    if (host_ready !== 1'b0) bench.fail($sformatf("%s: host_ready high during core reset", what));
+
     // Registers stay reachable, status clears and lanes stay locked.
-    expect_reg(REG_SPACING, 32'd4, what);
-    expect_reg(REG_ALIGNED, 32'h0, what);
-    expect_reg(REG_ALIGN_LOSS, 32'h0, what);
-    expect_reg(REG_MARKER_LOCK, 32'hFFFFF, what);
-    expect_reg(REG_LANE_MAP, 32'h0, what);
-    core_rst_n = 1'b1;
-    release_cycle = bench.cycle;
-    check_host_ready_rise(release_cycle, what);
-    #(150.0);
-    for (int f = 0; f < 20; f++) begin
-      if (marker_dropped[f]) expect_reg(REG_LANE_MAP + 12'(4 * f), 32'h0, {what, ", marker from before the reset"});
+    if (!short_reset) begin
+      if (host_ready !== 1'b0) bench.fail($sformatf("%s: host_ready high during core reset", what));
+      expect_reg(REG_SPACING, 32'd4, what);
+      expect_reg(REG_ALIGNED, 32'h0, what);
+      expect_reg(REG_ALIGN_LOSS, 32'h0, what);
+      expect_reg(REG_MARKER_LOCK, 32'hFFFFF, what);
+      expect_reg(REG_LANE_MAP, 32'h0, what);
     end
-    wait_restart(live, jumps, 9000.0, what);
-    bench.close_gap(live);
-    expect_reg(REG_ALIGN_LOSS, 32'h0, what);
-    check_credits_spent(what);
-  endtask
-
-  // A core reset as short as the interface allows ends long before the lane FIFO flush handshake
-  // has gone round to the rx_clk side and back, so each side must hold its request until answered.
-  // It lands three blocks after a marker row on flat lane 16, another FIFO than the long reset's,
-  // and that marker must not come out again.
-  task automatic short_core_reset_case(input string what);
-    int jumps [10];
-    logic [9:0] live;
-    logic [19:0] marker_dropped;
-    longint release_cycle;
-    int phase;
-    while (bench.lane_last_row[16] % bench.spacing_blocks != 3) wait_cycles(1);
-    marker_dropped = '0;
-    for (int f = 0; f < 20; f++) begin
-      phase = bench.lane_last_row[f] % bench.spacing_blocks;
-      marker_dropped[f] = phase >= 3 && phase <= bench.spacing_blocks - 64;
-    end
-    live = bench.live_slots();
-    bench.snapshot_jumps(jumps);
-    bench.open_gap(live, '1);
-    core_rst_n = 1'b0;
-    wait_cycles(4);
     core_rst_n = 1'b1;
     release_cycle = bench.cycle;
     check_host_ready_rise(release_cycle, what);
@@ -2503,7 +2474,7 @@ module callisto_mlg_tb;
 
     core_reset_case("core_rst_n");
     check_flowing(live, 500.0, "after core_rst_n");
-    short_core_reset_case("core_rst_n for 4 cycles");
+    core_reset_case("core_rst_n for 4 cycles", 16, 1'b1);
     check_flowing(live, 500.0, "after core_rst_n for 4 cycles");
     axi_reset_case(1'b0, "axi_aresetn");
     check_flowing(live, 500.0, "after axi_aresetn");

@@ -27,8 +27,8 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r14 function run, 1afb35c |
 | Latency, partition output to host lane | at most 14 core cycles for every block | 10 to 14 on the bench, 40G rows with an inserted idle, eight idles, seven idles ahead of one block or a regenerated marker row included, with no bank write wait in any measured row | bench latency; design review row 17 |
 | Latency at the pins, lanes aligned | 6 rx_clk + 19 core_clk (37.6 ns) | 32.5 ns (40G), 29.5 ns (10G) | bench latency |
-| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r13, ab08a12 (the same as r11) |
-| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r13, ab08a12 |
+| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, signoff again at r14 |
+| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again at r14 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
 | callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -20.0 ps at SS over 33 endpoints (deskew control); hold -1.9 ps at FF over 7 scan inputs in both modes (elastic pair 2) | r14, 570fdf5 |
 | callisto_mlg setup and hold, flat across the hierarchy | not negative | -20.0 ps at SS over 33 endpoints; -1.9 ps at FF over 7 endpoints in func, -0.3 ps on 1 in shift; every reset pin passes | r14, own checks |
@@ -86,7 +86,7 @@ Open (the timing and slew items stand in signoff/pending with their figures):
 
 - the top's timing after routing (r14): setup -20.0 ps at SS over 33 deskew control endpoints, hold -1.9 ps at FF over 7 scan inputs, and 65 pins of one net up to 79 ps over the slew limit. The timing ECO stage, which `make signoff` includes, had not finished on the top at this commit.
 - core_clk's insertion and skew on r14, 620.9 ps and 133.7 ps at SS against 590 and 100 (r12: 561.1 and 69.5). The latest sinks are those of stream unit 0, whose clock gate has no feed buffer and whose gated tree has four levels.
-- the `levels` check of the top's r14 run, which failed because lane_rx's last whole run was made on an earlier commit, and the top's `--release` run
+- the top's `--release` run. The `levels` check failed in the top's whole r14 run, because lane_rx's last whole run was made on an earlier commit. lane_rx was then signed off whole again (SIGNOFF PASS, 27 checks), and `--only levels` on the top passed after it.
 - hand-off views from r14, and the ECO's local route on the top. On lane_rx it routed 4 new buffers clean in 32 minutes, but a retry after DRT-1231 and the fallback to the whole reroute have not been seen to finish.
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
