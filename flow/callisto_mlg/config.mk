@@ -69,6 +69,17 @@ export CTS_SETUP_SLACK_MARGIN = 40
 # 70 to 82 ps), which the timer applies at the fast corner too.
 export CTL_HOLD_ALLOWANCE = 75
 
+# Clock gates whose registers the routed tree clocks later than 580 ps at SS
+# get a faster gate and stronger inner buffers in the timing ECO, 10 ps under
+# the 590 ps insertion limit. In r14, stream unit 0's gate hung on a trunk
+# branch with no feed buffer and its gated tree had four levels, and its
+# registers came at 620.9 ps, 133.7 ps after the earliest register; with an
+# LVT ICGx2 and its 10 inner BUFx8 as BUFx12f, the same database gives
+# 577.5 ps at SS in a trial session.
+export ECO_CLOCK_LATE_PS = 580
+export ECO_CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
+export ECO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
+
 # Slew and load are repaired to 80% of the library limits. In r09 the
 # extracted slew on the configuration nets from the register block to the
 # partitions reached 0.38 ns against 320 ps, where the estimates that the

@@ -84,6 +84,110 @@ if { [env_var_exists_and_non_empty ECO_SLEW_MARGIN] } {
   set slew_margin $::env(ECO_SLEW_MARGIN)
 }
 
+# CLOCK GATES
+# A clock gate whose gated registers are clocked later than ECO_CLOCK_LATE_PS
+# at the slow corner gets ECO_CLOCK_GATE_CELL in its place, and the buffers
+# inside its gated tree that drive other buffers, where weaker than a BUFx12,
+# become ECO_CLOCK_BUFFER_CELL. The leaf buffers and the tree's shape stay as
+# the tree builder made them. This comes before the repairs, so that setup
+# and hold are repaired on the clocks as they end up.
+proc gated_sinks { net } {
+  set sinks {}
+  set inner {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if { [string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" } {
+      lassign [gated_sinks [$output getNet]] below below_inner
+      set drives_buffers 0
+      foreach load [[$output getNet] getITerms] {
+        if { [$load getIoType] eq "INPUT" && [string match BUF* [[[$load getInst] getMaster] getName]] } {
+          set drives_buffers 1
+        }
+      }
+      if { $drives_buffers } {
+        lappend inner $inst
+      }
+      lappend sinks {*}$below
+      lappend inner {*}$below_inner
+    } else {
+      lappend sinks [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  return [list $sinks $inner]
+}
+
+proc latest_arrival { pin_names corner } {
+  set latest ""
+  foreach name $pin_names {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin eq "" } {
+      utl::error FLW 899 "eco: the timer has no pin $name"
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner]
+           && $path_corner eq $corner } {
+        set time [$path arrival]
+        if { $latest eq "" || $time > $latest } {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+if { [env_var_exists_and_non_empty ECO_CLOCK_LATE_PS] } {
+  set late_limit [expr { $::env(ECO_CLOCK_LATE_PS) * 1e-12 }]
+  set slow_corner [lindex $::env(CORNERS) 0]
+  set gate_master [[ord::get_db] findMaster $::env(ECO_CLOCK_GATE_CELL)]
+  set buffer_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER_CELL)]
+  if { $gate_master eq "NULL" || $buffer_master eq "NULL" } {
+    utl::error FLW 899 "eco: no cell $::env(ECO_CLOCK_GATE_CELL) or $::env(ECO_CLOCK_BUFFER_CELL)"
+  }
+  worst_slack -max
+  set gates 0
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    lassign [gated_sinks [$output getNet]] sinks inner
+    set before [latest_arrival $sinks $slow_corner]
+    if { $before eq "" } {
+      utl::error FLW 899 "eco: no clock arrival at the registers behind [$inst getName]"
+    }
+    if { $before <= $late_limit } {
+      continue
+    }
+    incr gates
+    $inst swapMaster $gate_master
+    set sized 0
+    foreach buffer $inner {
+      if { [regexp {^BUFx(\d+)} [[$buffer getMaster] getName] -> drive] && $drive < 12 } {
+        $buffer swapMaster $buffer_master
+        incr sized
+      }
+    }
+    worst_slack -max
+    set after [latest_arrival $sinks $slow_corner]
+    utl::info FLW 890 [format "eco: clock gate %s, %d registers, latest %.1f ps, with %s and %d of %d inner buffers %s %.1f ps" \
+      [$inst getName] [llength $sinks] [expr { $before * 1e12 }] $::env(ECO_CLOCK_GATE_CELL) \
+      $sized [llength $inner] $::env(ECO_CLOCK_BUFFER_CELL) [expr { $after * 1e12 }]]
+  }
+  utl::info FLW 890 "eco: $gates clock gates over $::env(ECO_CLOCK_LATE_PS) ps at $slow_corner"
+}
+
 # Slew and load first, on the extracted wires. The estimates that the flow's
 # repairs saw can be some 30% under the routed slew of a long net.
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
