@@ -427,6 +427,15 @@ a few simplifications:
   units that can carry a 40G row (1,133 registers each) take the branch net
   directly. Each partition pin gets a BUFx12 of its own on that net, so the
   partition's own tree runs in parallel with the top's leaf tree.
+- The tree builder may still give such a gate's net a level more than a
+  tap's. In r14 stream unit 0's gated tree had four levels and its registers
+  came at 620.9 ps at SS, 133.7 ps after the earliest register. The timing ECO
+  on the routed database therefore treats every clock gate whose registers
+  arrive after 580 ps at SS, 10 ps under the insertion limit: the gate
+  becomes an LVT ICGx2 and the buffers inside its gated tree that drive other
+  buffers, where weaker than a BUFx12, become BUFx12f. The leaf buffers and
+  the tree's shape stay, and setup and hold are repaired on the clocks as
+  they end up.
 - The ctl_clk divider is clocked from the first trunk repeater, beside the
   west pin, with its inverter and the mux placed next to it. Three BUFx4 at
   the root of ctl_clk then delay it to about 130 ps ahead of the core_clk
