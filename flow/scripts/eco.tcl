@@ -328,16 +328,141 @@ proc route_locally { route_args } {
   drt::step_end
 }
 
-# A route can stop on a pin without an access point (DRT-1231) at a net that
-# was not touched, once it rips that net up. The nets the router names then
-# lose their wires too and the route runs again, a few times at most. A
-# route that ends with violations, or a net it cannot name, leads to the
-# whole reroute below.
+# WIRES READ BACK
+# The router reads a stored wire that ends, or a via that lands, on one of
+# its net's own pin shapes as a connection to that pin, and the clip that
+# holds that point then wants one of the pin's access points too, or the
+# router stops with DRT-1231 (r15). Its own wires connect only at access
+# points. A stored point on an upper-layer pin shape that lies in a global
+# routing cell, or on a cell edge, that the pin's preferred access point
+# does not share can meet a clip edge between them, so once any cell has
+# changed, its net is rerouted too, as is a net that lands on a pin with no
+# preferred point. Only the preferred point can be read here, so a few of
+# these nets would have been safe.
+proc grid_cells { lines value } {
+  set index [lsearch -integer -sorted -bisect $lines $value]
+  if { $index > 0 && [lindex $lines $index] == $value } {
+    return [list [expr { $index - 1 }] $index]
+  }
+  return [list $index]
+}
+
+set landing_nets {}
+if { $added + $resized + $removed > 0 } {
+  set min_level [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set upper_mterms [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if { $layer ne "NULL" && [$layer getRoutingLevel] >= $min_level } {
+              dict set upper_mterms $mterm 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set gcell_grid [$block getGCellGrid]
+  if { $gcell_grid eq "NULL" } {
+    utl::error FLW 899 "eco: the routed database has no global routing grid"
+  }
+  set lines_x [$gcell_grid getGridX]
+  set lines_y [$gcell_grid getGridY]
+
+  set wire_path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed_nets [$net getName]] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if { ![dict exists $upper_mterms [$iterm getMTerm]] } {
+        continue
+      }
+      set columns {}
+      set rows {}
+      set access [lindex [$iterm getPrefAccessPoints] 0]
+      if { $access ne "" } {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        lassign [$access getPoint] x y
+        set columns [grid_cells $lines_x [expr { $inst_x + $x }]]
+        set rows [grid_cells $lines_y [expr { $inst_y + $y }]]
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if { [$layer getRoutingLevel] >= $min_level } {
+          lappend pins [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $columns $rows]
+        }
+      }
+    }
+    if { [llength $pins] == 0 } {
+      continue
+    }
+
+    # Path starts, wire ends and vias, each with its layer
+    set shapes [odb::dbWirePathItr]
+    $shapes begin [$net getWire]
+    set landing 0
+    while { !$landing && [$shapes getNextPath $wire_path] } {
+      set point [$wire_path cget -point]
+      set ends [list [list [$point x] [$point y] [[$wire_path cget -layer] getName]]]
+      while { [$shapes getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          lappend ends [list $x $y [[$via getBottomLayer] getName]] [list $x $y [[$via getTopLayer] getName]]
+        } else {
+          set point [$path_shape cget -point]
+          lappend ends [list [$point x] [$point y] [[$shape getTechLayer] getName]]
+        }
+      }
+      foreach end $ends {
+        lassign $end x y layer_name
+        foreach pin $pins {
+          lassign $pin name x_low y_low x_high y_high columns rows
+          if { $name ne $layer_name || $x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high } {
+            continue
+          }
+          foreach column [grid_cells $lines_x $x] {
+            if { $column ni $columns } {
+              set landing 1
+            }
+          }
+          foreach row [grid_cells $lines_y $y] {
+            if { $row ni $rows } {
+              set landing 1
+            }
+          }
+        }
+      }
+    }
+    if { $landing } {
+      lappend landing_nets $net
+    }
+  }
+}
+
+# A route can still stop on a pin without an access point (DRT-1231) at a
+# net that was not touched, once it rips that net up. The nets the router
+# names then lose their wires too and the route runs again, a few times at
+# most. A route that ends with violations, or a net it cannot name, leads to
+# the whole reroute below.
 set path none
 if { $added + $resized + $removed > 0 } {
   set path local
   set attempts 0
   set retries 2
+  set landing [destroy_wires $landing_nets]
+  incr rerouted $landing
+  utl::info FLW 894 "eco: $landing nets landing on a pin across a routing cell edge from its preferred access point, also rerouted"
   utl::info FLW 894 "eco: $rerouted nets rerouted"
   while { 1 } {
     incr attempts
