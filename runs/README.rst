@@ -28,6 +28,8 @@ r13  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0       
 r13  callisto_mlg  global route        +0.010    -           +0.010     0         -    as r12 to the global routes  r13_rebuild.rst
 r14  callisto_mlg  GDS, signoff        -0.020    -0.241      -0.0019    0         0    48,589 um2, 101,731 cells    r14_top_route.rst
 r15  callisto_mlg  ECO, stopped        -         -           -          -         -    54 cells added, 29 resized   r15_top_eco.rst
+r16  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r16_rebuild.rst
+r16  callisto_mlg  global route        +0.0046   -           +0.010     0         -    as r14 to the global routes  r16_rebuild.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be

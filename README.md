@@ -15,7 +15,7 @@ The release predates the 40G stream unit change. r14 has since built the top on 
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), and r14 built the top from the RTL of 1afb35c with the flow of 570fdf5. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, and r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went). "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -27,8 +27,8 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r14 function run, 1afb35c |
 | Latency, partition output to host lane | at most 14 core cycles for every block | 10 to 14 on the bench, 40G rows with an inserted idle, eight idles, seven idles ahead of one block or a regenerated marker row included, with no bank write wait in any measured row | bench latency; design review row 17 |
 | Latency at the pins, lanes aligned | 6 rx_clk + 19 core_clk (37.6 ns) | 32.5 ns (40G), 29.5 ns (10G) | bench latency |
-| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, signoff again at r14 |
-| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again at r14 |
+| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, signoff again at r14 and r16 |
+| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again at r14 and r16 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
 | callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -20.0 ps at SS over 33 endpoints (deskew control); hold -1.9 ps at FF over 7 scan inputs in both modes (elastic pair 2) | r14, 570fdf5 |
 | callisto_mlg setup and hold, flat across the hierarchy | not negative | -20.0 ps at SS over 33 endpoints; -1.9 ps at FF over 7 endpoints in func, -0.3 ps on 1 in shift; every reset pin passes | r14, own checks |
@@ -62,7 +62,7 @@ make test
 
 This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO test at depths 6 and 12, the four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants` on the top, lane_rx through placement with its chains stitched and its constraint, supply, floorplan and scan shift checks, the top's synthesis, the reset simulation of both synthesized netlists, and `signoff run --early` on both levels.
 
-`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage has not yet run on the top, so the top's figures above are from the flow's own layout (`TOP_VARIANT=base`).
+`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage has not yet finished on the top (r15 was stopped with its machine), so the top's figures above are from the flow's own layout (`TOP_VARIANT=base`).
 
 `make handoff` writes each level's database, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/, copies the pin orders to doc/pins/ and writes the Gray-bus report to doc/gray_bus_report.txt. `make gate-workload` runs the bench's workload at zero delay on the routed netlists.
 
@@ -78,16 +78,17 @@ Closed:
 - lane_rx routed to GDS and signed off, whole and with `--release` (SIGNOFF PASS, r11, and again on r13, rebuilt from the committed files with the same netlist)
 - the top routed to GDS with no routing violation (r12, and r14 on the stream unit change), with the Gray buses, SLVT share, utilization, channels, scan shift through all 11 chains and the four-state reset simulation passing on it
 - the top's whole `signoff run` in one piece (r14): 26 checks pass, drc, lvs and ir among them
+- both levels rebuilt from the committed files on a new machine (r16): lane_rx with the same netlist and SIGNOFF PASS whole again, the top the same as r14 in synthesis, placement, the tree and the global routes
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
 - hand-off views of both levels (`make handoff`), pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, all from r11 and r12
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's included (runs/workload.rst)
 
 Open (the timing and slew items stand in signoff/pending with their figures):
 
-- the top's timing after routing (r14): setup -20.0 ps at SS over 33 deskew control endpoints, hold -1.9 ps at FF over 7 scan inputs, and 65 pins of one net up to 79 ps over the slew limit. The timing ECO stage, which `make signoff` includes, had not finished on the top at this commit.
+- the top's timing after routing (r14): setup -20.0 ps at SS over 33 deskew control endpoints, hold -1.9 ps at FF over 7 scan inputs, and 65 pins of one net up to 79 ps over the slew limit. The timing ECO stage, which `make signoff` includes, has not finished on the top. r15 ran it on r14, repaired setup to +3.4 ps with 54 cells added and 29 resized, and was stopped with its machine during the local route (runs/r15_top_eco.rst).
 - core_clk's insertion and skew on r14, 620.9 ps and 133.7 ps at SS against 590 and 100 (r12: 561.1 and 69.5). The latest sinks are those of stream unit 0, whose clock gate has no feed buffer and whose gated tree has four levels.
 - the top's `--release` run. The `levels` check failed in the top's whole r14 run, because lane_rx's last whole run was made on an earlier commit. lane_rx was then signed off whole again (SIGNOFF PASS, 27 checks), and `--only levels` on the top passed after it.
-- hand-off views from r14, and the ECO's local route on the top. On lane_rx it routed 4 new buffers clean in 32 minutes, but a retry after DRT-1231 and the fallback to the whole reroute have not been seen to finish.
+- hand-off views from r14, and the ECO on the top. The local route's stops on untouched pins (DRT-1231, r14's trial and r15) come from stored wires that land on short upper-layer pins across a routing cell edge from their access point. The stage now reroutes those nets too, and the lane_rx trial that stopped without this routed clean with it (r16). The rule has not run on the routed top, so its cost there is not known. The whole reroute, the stage's fallback, finished clean on lane_rx in r16, and a retry after DRT-1231 did not converge there.
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
