@@ -2,6 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 # Threads for signoff runs: half the machine, 4 to 8, since CI runs two
 # streams side by side.
 NUM_CORES ?= $(shell n=$$(( $$(nproc) / 2 )); [ $$n -lt 4 ] && n=4; [ $$n -gt 8 ] && n=8; echo $$n)
+# Jobs for the function run in CI: the mutants take most of CI's time and run
+# one bench each, while the flow stream beside them runs mostly one thread, so
+# the function run takes all but two of the machine's threads, at least 4.
+FUNCTION_JOBS ?= $(shell n=$$(( $$(nproc) - 2 )); [ $$n -lt 4 ] && n=4; echo $$n)
 
 # TESTS
 # make test is what CI runs, in two streams side by side. One runs the model's
@@ -21,7 +25,7 @@ test-function:
 	python3 -m pytest -q tests/test_model.py
 	bash tests/run_fifo_test.sh
 	$(reset_sim) --rtl --out build/reset_sim/rtl
-	signoff run signoff/callisto_mlg.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/function
+	signoff run signoff/callisto_mlg.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(SIGNOFF_CI)/function
 
 test-flow:
 	$(MAKE) lane_rx-place
