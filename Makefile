@@ -65,7 +65,8 @@ results = build/$(1)/results/asap7/$(1)/base
 # The routed top that the checks and the hand-off read: the flow's (base) or
 # that of the timing ECO on it (eco). The partition is always the base.
 TOP_VARIANT ?= base
-final = build/$(1)/results/asap7/$(1)/$(if $(filter callisto_mlg,$(1)),$(TOP_VARIANT),base)
+variant = $(if $(filter callisto_mlg,$(1)),$(TOP_VARIANT),base)
+final = build/$(1)/results/asap7/$(1)/$(call variant,$(1))
 
 # CHECKS AND REPORTS
 # check_constraints runs on a placed database once for each mode's SDC. The
@@ -108,12 +109,13 @@ lane_rx-place:
 
 # Timing views are written one corner a session: with several corners
 # loaded, every view gets the slow clock-to-output. VIEW_SOURCE is the stage
-# they are written from (3_place for the top's early runs, 6_final at the end).
+# they are written from (3_place for the top's early runs, 6_final at the end),
+# in the top's TOP_VARIANT (the ECO's database once it has run).
 VIEW_SOURCE ?= 3_place
 views = \
   for corner in slow fast typical; do \
     VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/build/$(1)/views \
-    $(call orfs,$(1)) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+    $(call orfs,$(1)) FLOW_VARIANT=$(call variant,$(1)) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
       RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
   done
 
@@ -206,7 +208,7 @@ LEVELS = lane_rx callisto_mlg
 handoff_level = \
   $(MAKE) VIEW_SOURCE=6_final $(1)-views && \
   PIN_SOURCE=6_final PIN_FILE=$(CURDIR)/build/$(1)/views/$(1)_pins.csv \
-    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_pin_order.tcl RUN_LOG_NAME_STEM=pin_order && \
+    $(call orfs,$(1)) FLOW_VARIANT=$(call variant,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_pin_order.tcl RUN_LOG_NAME_STEM=pin_order && \
   mkdir -p $(HANDOFF)/$(1) doc/pins && \
   cp $(call final,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb && \
   cp $(call final,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
