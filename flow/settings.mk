@@ -49,9 +49,19 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # TIMING ECO
-# Margins of the repair on the routed database, which reads the extracted
-# wires and so agrees with sign-off to a picosecond or so. The slew margin is
-# in percent of the library limit.
+# Margins of the repair on the routed database. The nets that the repair
+# leaves alone keep their extracted wires, which agree with sign-off to a
+# picosecond or so; the nets it makes or changes are timed on estimates from
+# their global routes. The hold margin covers what those estimates miss: in
+# r18's trial on lane_rx, hold repaired to +21.0 ps read +18.9 ps once the
+# new nets were routed and extracted (estimated wire 320.6 fF, extracted
+# 228.5 fF). The slew margin is in percent of the library limit.
 export ECO_SETUP_MARGIN = 3
-export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
+# The hold repair keeps a wider setup margin on the paths it pads than the
+# setup repair does, since a hold buffer's delay rests on those estimates.
+# In r17, with no estimate at all, nine chained hold buffers cost 130 ps more
+# on routed wires than the repair had seen; one or two buffers per path are
+# all that the hold misses of r14 call for.
+export ECO_HOLD_SETUP_MARGIN = 20

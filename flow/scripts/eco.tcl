@@ -29,6 +29,23 @@ foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $base_dir/6_final.spef
 }
 
+# ESTIMATES FOR CHANGED NETS
+# The repairs read the extracted wires of the nets they leave alone. A net
+# that a repair makes or changes has no extracted wire, and the resizer
+# estimates it from its global route once its parasitics source is
+# detailed_routing and the router holds the routed database's guides.
+# repair_timing sets that source by itself on a routed block, but
+# repair_design does not, and neither loads the guides. Without both, some
+# new nets are timed with no wire at all ("no estimated parasitics. Using
+# wire load models", and the platform has no wire load model): 53 of the 487
+# nets that the hold repair changed in r18's trial on lane_rx, none with
+# them. In r17 the hold buffers so timed cost 130 ps more on routed wires
+# than the hold repair had seen.
+if { ![grt::have_routes] } {
+  utl::error FLW 891 "eco: the routed database holds no global routes to estimate changed nets from"
+}
+est::set_parasitics_src detailed_routing
+
 proc report_figures { stage } {
   foreach {side check} {max setup min hold} {
     utl::info FLW 892 [format "eco %s: %s wns %.1f ps" $stage $check [worst_slack -$side]]
@@ -38,6 +55,7 @@ proc report_figures { stage } {
 }
 
 report_figures before
+set setup_before [worst_slack -max]
 
 # REPAIR
 remove_fillers
@@ -69,6 +87,56 @@ foreach net [$block getNets] {
   if { ![$net isSpecial] } {
     dict set connections [$net getName] [net_pins $net]
   }
+}
+
+# Nets made or changed by the repairs so far: new nets and nets whose pins
+# changed, with a driver and a load.
+proc changed_signal_nets { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { ![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net] } {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+proc timer_net { name } {
+  set net [sta::find_net [string map {[ \\[ ] \\]} $name]]
+  if { $net eq "" } {
+    utl::error FLW 899 "eco: the timer has no net $name"
+  }
+  return $net
+}
+
+# Every changed net must have an estimated wire before the next repair reads
+# it. One that the router left without a route (a net inside one routing
+# cell, say) is estimated from its placement instead, and the log says how
+# many were.
+proc check_estimates { stage } {
+  set scene [sta::cmd_scene]
+  set total 0.0
+  set missing {}
+  set names [changed_signal_nets]
+  foreach name $names {
+    set net [timer_net $name]
+    set cap [$net wire_capacitance $scene max]
+    if { $cap <= 0.0 } {
+      lappend missing $net
+    } else {
+      set total [expr { $total + $cap }]
+    }
+  }
+  foreach net $missing {
+    est::estimate_parasitic_net $net
+    set total [expr { $total + [$net wire_capacitance $scene max] }]
+  }
+  utl::info FLW 889 [format "eco %s: %d changed nets, %d estimated from placement, %.1f fF of wire" \
+    $stage [llength $names] [llength $missing] [expr { $total * 1e15 }]]
 }
 
 set setup_margin 0
@@ -191,6 +259,7 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_LATE_PS] } {
 # Slew and load first, on the extracted wires. The estimates that the flow's
 # repairs saw can be some 30% under the routed slew of a long net.
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+check_estimates "slew repair"
 
 # Setup repair is capped in iterations and hold repair in buffers, so that
 # repair on the top takes minutes. The buffer count restarts whenever a
@@ -198,23 +267,37 @@ log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbos
 # with RSZ-0060 or RSZ-0050 once the repairs are made, and those are kept.
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -skip_pin_swap -max_iterations 1000 -max_utilization 80 -verbose
+check_estimates "setup repair"
 
-# With both corners loaded, a divided clock gets its slow-corner source
-# latency at the fast corner too. The level's allowance for that is added to
-# the hold uncertainty of the paths it affects while hold is repaired.
-if { [env_var_exists_and_non_empty CTL_HOLD_ALLOWANCE] } {
-  set_clock_uncertainty -hold [expr { 10 + $::env(CTL_HOLD_ALLOWANCE) }] \
-    -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+# Hold is repaired against the SDC alone. The flow's repairs add an
+# allowance to ctl_clk-to-core_clk hold, since on estimated wires with both
+# corners loaded the timer gave ctl_clk its slow-corner source latency at
+# the fast corner too (r08). On the extracted wires of r14 that allowance
+# made those paths read -41.6 ps where signoff passes every one of them, and
+# without it this session read -1.9 ps on the 7 scan inputs that signoff
+# also gives at -1.9 ps; r17's hold buffers went onto the paths that the
+# allowance alone failed. A hold buffer must leave ECO_HOLD_SETUP_MARGIN of
+# setup slack on its path, more than the setup repair's margin, since its
+# new nets are timed on estimates.
+set hold_setup_margin $setup_margin
+if { [env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN] } {
+  set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 }
-if { [catch { log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+if { [catch { log_cmd repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin \
   -max_buffer_percent 1 -max_utilization 80 -verbose } message] } {
   if { $message ni {RSZ-0060 RSZ-0050} } {
     error $message $::errorInfo
   }
   utl::warn FLW 893 "eco: hold repair stopped at its limit ($message)"
 }
-if { [env_var_exists_and_non_empty CTL_HOLD_ALLOWANCE] } {
-  unset_clock_uncertainty -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+check_estimates "hold repair"
+report_figures repaired
+
+# Wire capacitance of the changed nets as the repairs last saw it, to set
+# beside the extraction at the end.
+set estimated_caps [dict create]
+foreach name [changed_signal_nets] {
+  dict set estimated_caps $name [[timer_net $name] wire_capacitance [sta::cmd_scene] max]
 }
 
 set added 0
@@ -536,3 +619,18 @@ foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
 }
 report_figures after
+
+# The changed nets' wires, estimated against extracted, and setup against
+# the round's start.
+set estimated 0.0
+set extracted 0.0
+dict for {name cap} $estimated_caps {
+  set estimated [expr { $estimated + $cap }]
+  set extracted [expr { $extracted + [[timer_net $name] wire_capacitance [sta::cmd_scene] max] }]
+}
+utl::info FLW 888 [format "eco: %d changed nets, wire %.1f fF as estimated in repair, %.1f fF extracted" \
+  [dict size $estimated_caps] [expr { $estimated * 1e15 }] [expr { $extracted * 1e15 }]]
+if { [worst_slack -max] < $setup_before } {
+  utl::warn FLW 887 [format "eco: setup is worse than before the round (%.1f ps against %.1f ps)" \
+    [worst_slack -max] $setup_before]
+}

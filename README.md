@@ -15,7 +15,7 @@ The release predates the 40G stream unit change. r14 has since built the top on 
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), and r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, and r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again) and tried the changed ECO stage on lane_rx. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -62,7 +62,7 @@ make test
 
 This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO test at depths 6 and 12, the four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants` on the top, lane_rx through placement with its chains stitched and its constraint, supply, floorplan and scan shift checks, the top's synthesis, the reset simulation of both synthesized netlists, and `signoff run --early` on both levels. The function run, whose mutants take most of CI's time, gets all but two of the machine's threads (at least 4), since the flow stream beside it runs mostly one thread; the other signoff runs get half the machine, 4 to 8.
 
-`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage has run once on the top (r17) and made its setup worse, so the top's figures above are from the flow's own layout (`TOP_VARIANT=base`).
+`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage has run once on the top (r17) and made its setup worse. It has since been changed to estimate every net it changes and to repair hold without the ctl_clk allowance, and tried on lane_rx only (r18), so the top's figures above are from the flow's own layout (`TOP_VARIANT=base`).
 
 `make handoff` writes each level's database, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/, copies the pin orders to doc/pins/ and writes the Gray-bus report to doc/gray_bus_report.txt. `make gate-workload` runs the bench's workload at zero delay on the routed netlists.
 
@@ -88,7 +88,7 @@ Open (the timing and slew items stand in signoff/pending with their figures):
 - the top's timing after routing (r14): setup -20.0 ps at SS over 33 deskew control endpoints, hold -1.9 ps at FF over 7 scan inputs, and 65 pins of one net up to 79 ps over the slew limit. The timing ECO stage, which `make signoff` includes, has not finished on the top. r15 ran it on r14, repaired setup to +3.4 ps with 54 cells added and 29 resized, and was stopped with its machine during the local route (runs/r15_top_eco.rst).
 - core_clk's insertion and skew on r14, 620.9 ps and 133.7 ps at SS against 590 and 100 (r12: 561.1 and 69.5). The latest sinks are those of stream unit 0, whose clock gate has no feed buffer and whose gated tree has four levels.
 - the top's `--release` run. The `levels` check failed in the top's whole r14 run, because lane_rx's last whole run was made on an earlier commit. lane_rx was then signed off whole again (SIGNOFF PASS, 27 checks), and `--only levels` on the top passed after it.
-- the timing ECO on the top. r17 ran it on the repeated r14 layout: the rule for stored wires rerouted 6,241 more nets, and the local route finished with 0 violations and no DRT-1231 stop, but signoff, run whole on it (SIGNOFF OPEN, 27 passed, `levels` among them), reads setup -122.2 ps over 297 endpoints (r14: -20.0 ps over 33), hold -0.8 ps on 1 and one slew pin, because the hold repair chained buffers into ctl_clk-to-core_clk paths while it saw their new nets with no wire (runs/r17_top_eco.rst). The stage must estimate the new nets' parasitics before it can run again, and the hand-off views have not been written from r14 or r17.
+- the timing ECO on the top. r17 ran it on the repeated r14 layout: the rule for stored wires rerouted 6,241 more nets, and the local route finished with 0 violations and no DRT-1231 stop, but signoff, run whole on it (SIGNOFF OPEN, 27 passed, `levels` among them), reads setup -122.2 ps over 297 endpoints (r14: -20.0 ps over 33), hold -0.8 ps on 1 and one slew pin, because the hold repair chained buffers into ctl_clk-to-core_clk paths while it saw their new nets with no wire (runs/r17_top_eco.rst). The stage now loads the routed database's global routes and estimates every net that a repair makes or changes from them, repairs hold against the SDC alone, and keeps 20 ps of setup on the paths it pads; on lane_rx, with repairs forced, no changed net was left without wire, where the stage as in r17 left 53 of 487, and hold came out 2.1 ps under the repair's figure, which the hold margin, now 5 ps, covers (runs/r18_eco_estimates.rst). It has not yet run on the top with these changes, and the hand-off views have not been written from r14 or r17.
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
