@@ -442,9 +442,12 @@ Liberty views passes through one.
 Status
 ------
 
-``lane_rx`` is routed and signed off (r11), and its views are built. The
-top's views, pin order and Gray-bus report are written from r12, which is
-not signed off. It misses setup by 11.9 ps on 5 endpoints and hold by 0.4 ps
-on 2 at the fast corner, and 2 pins exceed the slew limit by up to 8 ps. The
-timing ECO that takes these out has not run. Each open item stands with its
-figure in signoff/pending and the run records in runs/.
+``lane_rx`` is routed and signed off (r11, rebuilt with the same netlist
+in r18), and its views are built. The top's views, pin order and Gray-bus
+report are written from r18, the timing ECO on r14's layout (``make handoff
+TOP_VARIANT=eco``), which is not signed off: setup (+0.117 ps at SS) and hold
+(+3.312 ps at FF) pass, and one pin exceeds the slew limit by 32 ps
+(``cfg_lane_enable[19]``). The open item stands with its figure in
+signoff/pending and the run records in runs/. The measured figures in these
+notes other than the pin order and the Gray-bus report are still r11's and
+r12's; they have not yet been taken again from r18.

@@ -32,11 +32,14 @@ r16  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0       
 r16  callisto_mlg  global route        +0.0046   -           +0.010     0         -    as r14 to the global routes  r16_rebuild.rst
 r17  callisto_mlg  GDS, timing ECO     -0.126    -15.418     -0.0008    0         0    54 cells added, 29 resized   r17_top_eco.rst
 r18  lane_rx       timing ECO trial    +0.170    0           +0.0189    0         0    243 cells added (forced)     r18_eco_estimates.rst
+r18  callisto_mlg  GDS, timing ECO     +0.0001   0           +0.0033    0         0    50 cells added, 28 resized   r18_eco_estimates.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
 needed. r07's and r10's global-route figures are the flow's, with both
 corners in one session. Cells are placed logic cells without taps.
 
-r17's and r18's ECO figures are OpenROAD's on the ECO's extraction, not
-signoff's. r18's lane_rx trial forced its repairs with a 21 ps hold margin.
+r17's ECO figures and r18's lane_rx trial are OpenROAD's on the ECO's
+extraction, not signoff's; the trial forced its repairs with a 21 ps hold
+margin. r18's top row is signoff's whole run on the ECO's database (1 pin
+over the slew limit).

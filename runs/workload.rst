@@ -121,6 +121,8 @@ Routed netlists (r12 top, r11          1.5606      16,386         PASS     640  
 lane_rx), RTL of 6d6919d, +100 ppm
 Routed netlists (r14 top, r11          1.5606      16,386         PASS     688    20
 lane_rx), RTL of 1afb35c, +100 ppm
+Routed netlists (r18 top after the     1.5606      16,386         PASS     355    13
+timing ECO, r18 lane_rx), +100 ppm
 =====================================  ==========  =============  =======  =====  ==========
 
 ``signoff run signoff/callisto_mlg.toml --only bench`` passed all twelve runs
@@ -204,5 +206,8 @@ What was not run
   Those of r14 (RTL of 1afb35c) ran with the bench of that commit (top SHA-1
   355c3bd2e2a8a93605304c2e83e368900f11825e, lane_rx fa0a47b5 as before). On
   each host lane 1,260 to 1,327 blocks were checked in order, with one
-  stream start.
+  stream start. The top of r18 after the timing ECO (RTL of 1afb35c, top
+  SHA-1 0e1f47a4758a72de63c26ca922c48318c295902c, lane_rx fa0a47b5) ran with
+  the bench of commit 6cb74c1 and checked 1,260 to 1,327 blocks per host lane,
+  on a faster machine.
 - The netlists were simulated at zero delay only, with no timing annotation.

@@ -2,7 +2,7 @@
 
 Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a 1.0 GHz core clock. It locks, deskews and reorders the twenty MLG PCS lanes that arrive on four 25.78125 Gb/s SerDes lanes, rebuilds the 10GBASE-R and 40GBASE-R streams they carry, and delivers them on ten 66-bit host lanes with credit flow control. Four lane partitions (lane_rx) sit on the south edge of the top (callisto_mlg), which holds the deskew, the stream units, the elastic buffers, the registers and twenty SRAM macros. The specification is doc/plan.rst with doc/interface.rst, and doc/integration.rst has the notes for chip integration.
 
-![callisto_mlg routed, run r14](runs/figures/callisto_mlg_routed_r14.png)
+![callisto_mlg routed, run r18 with the timing ECO](runs/figures/callisto_mlg_routed_r18.png)
 
 ## Release 1.0
 
@@ -11,17 +11,17 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 - lane_rx is signed off: `signoff run signoff/lane_rx.toml` and `--release` both give SIGNOFF PASS (r11).
 - callisto_mlg is not signed off. On r12 it misses setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, each in signoff/pending. Every other check passes on r12, run in three parts with the function checks in CI. No whole run in one piece and no `--release` run has been made on the top, and the timing ECO, which is meant to take out the last picoseconds, has not run on it.
 
-The release predates the 40G stream unit change. r14 has since built the top on that change, and its figures in the table below replace r12's. The hand-off views in build/handoff/ have not yet been written from r14.
+The release predates the 40G stream unit change. r14 has since built the top on that change, and r18 repeated it and ran the timing ECO on it; the figures in the table below are r18's where it measured them. On r18's ECO database the top passes every check of its whole `signoff` run but one pin over the slew limit (SIGNOFF OPEN with the pending rows brought up to date), so it is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from it, and doc/pins/ and doc/gray_bus_report.txt come from r18.
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, and r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again) and tried the changed ECO stage on lane_rx. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, and r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Deskew throughput, workload run (rx clocks +100 ppm, 600 ns of skew, spacing 512) | at least 1.555 G blocks/s | 1.5606 | CI, bench workload (runs/workload.rst) |
 | Throughput with the SerDes in phase | at least 1.555 G blocks/s | 1.5609 | CI, bench inphase |
-| Blocks lost, duplicated or reordered | none | none in all twelve runs; none at zero delay on the synthesized netlists and on the routed netlists of r09, r12 and r14 | CI; runs/workload.rst |
+| Blocks lost, duplicated or reordered | none | none in all twelve runs; none at zero delay on the synthesized netlists and on the routed netlists of r09, r12, r14 and r18 after the ECO | CI; runs/workload.rst |
 | Line and branch coverage | 90% each | 99.7%, 99.7% | CI |
 | Mutants caught, top | 85%, and 70% in control logic | 28 of 30, 17 of 20 | CI |
 | Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r14 function run, 1afb35c |
@@ -30,18 +30,18 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, signoff again at r14 and r16 |
 | lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again at r14 and r16 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
-| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -20.0 ps at SS over 33 endpoints (deskew control); hold -1.9 ps at FF over 7 scan inputs in both modes (elastic pair 2) | r14, 570fdf5 |
-| callisto_mlg setup and hold, flat across the hierarchy | not negative | -20.0 ps at SS over 33 endpoints; -1.9 ps at FF over 7 endpoints in func, -0.3 ps on 1 in shift; every reset pin passes | r14, own checks |
-| callisto_mlg slew | at most 320 ps | 62 to 65 pins of one 114-load net over, 0.399 ns at SS and 0.414 ns at FF | r14, signoff |
-| core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 620.9 ps and 133.7 ps at SS (stream unit 0 latest), 392.7 ps and 88.3 ps at FF; the ctl_clk divider's clock pin 36.4 ps (r12: 561.1 ps and 69.5 ps) | r14, own checks |
-| ctl_clk insertion | at most 420 ps | 345.0 ps at SS | r14, own checks |
-| rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r14, own checks |
-| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt) | r14, own checks |
-| SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r11, r14 own checks |
-| Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r11, r14 own checks |
-| callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass) | r14, repeated in r17 |
-| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean (on the 145 of 722 windows that signoff draws), clean, 1.58% (VDD) and 1.43% (VSS) | r14, signoff |
-| callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r14, signoff goals |
+| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +0.117 ps at SS, hold +3.312 ps at FF, both modes (before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7) | r18 ECO, 6cb74c1 |
+| callisto_mlg setup and hold, flat across the hierarchy | not negative | +0.1 ps at SS, +3.3 ps at FF; +15.8 ps and +11.0 ps across partitions; every reset pin passes | r18 ECO, own checks |
+| callisto_mlg slew | at most 320 ps | 1 pin over: _089784_/Y, driving cfg_lane_enable[19] across the die, 0.352 ns at SS (r14: 65 pins of one net, up to 0.414 ns, and this pin) | r18 ECO, signoff |
+| core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 579.4 ps and 89.1 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r18 ECO, own checks |
+| ctl_clk insertion | at most 420 ps | 348.2 ps | r18 ECO, own checks |
+| rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r18 ECO, own checks |
+| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt) | r18 ECO, own checks |
+| SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r11, r18 ECO own checks |
+| Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r11, r18 ECO own checks |
+| callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass); the ECO's local route 0 after 4 passes, 727,374 um | r14, repeated in r17 and r18 |
+| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean, clean, 1.48% | r18 ECO, signoff |
+| callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r18 ECO, signoff goals |
 | Cells at synthesis, buffers and ties aside | at most 1.5 times the locked figure, 52,000 for lane_rx and 83,000 for the top | 23,359 lane_rx; 83,534 top (82,001 at r12, before the stream unit change) | r11, signoff size on the flow's synthesis of the top |
 
 ## Tools
@@ -62,7 +62,7 @@ make test
 
 This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO test at depths 6 and 12, the four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants` on the top, lane_rx through placement with its chains stitched and its constraint, supply, floorplan and scan shift checks, the top's synthesis, the reset simulation of both synthesized netlists, and `signoff run --early` on both levels. The function run, whose mutants take most of CI's time, gets all but two of the machine's threads (at least 4), since the flow stream beside it runs mostly one thread; the other signoff runs get half the machine, 4 to 8.
 
-`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage has run once on the top (r17) and made its setup worse. It has since been changed to estimate every net it changes and to repair hold without the ctl_clk allowance, and tried on lane_rx only (r18), so the top's figures above are from the flow's own layout (`TOP_VARIANT=base`).
+`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r18.
 
 `make handoff` writes each level's database, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/, copies the pin orders to doc/pins/ and writes the Gray-bus report to doc/gray_bus_report.txt. `make gate-workload` runs the bench's workload at zero delay on the routed netlists.
 
@@ -79,16 +79,16 @@ Closed:
 - the top routed to GDS with no routing violation (r12, and r14 on the stream unit change), with the Gray buses, SLVT share, utilization, channels, scan shift through all 11 chains and the four-state reset simulation passing on it
 - the top's whole `signoff run` in one piece (r14): 26 checks pass, drc, lvs and ir among them
 - both levels rebuilt from the committed files on a new machine (r16): lane_rx with the same netlist and SIGNOFF PASS whole again, the top the same as r14 in synthesis, placement, the tree and the global routes
+- the top's setup, hold and clock insertion, by the timing ECO on r14's layout (r18): setup +0.117 ps at SS and hold +3.312 ps at FF in signoff's whole run, flat timing +0.1 ps and +3.3 ps, core_clk 579.4 ps with 89.1 ps of skew, and every own check passing on the ECO's database
+- the top rebuilt again from the committed files (r18), the same as r14 through detailed routing, and lane_rx with the same netlist, SIGNOFF PASS whole
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
-- hand-off views of both levels (`make handoff`), pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, all from r11 and r12
+- hand-off views of both levels (`make handoff TOP_VARIANT=eco`), pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, from lane_rx of r18 (r11's netlist) and the top's ECO database of r18
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's included (runs/workload.rst)
 
-Open (the timing and slew items stand in signoff/pending with their figures):
+Open (the slew item stands in signoff/pending with its figures):
 
-- the top's timing after routing (r14): setup -20.0 ps at SS over 33 deskew control endpoints, hold -1.9 ps at FF over 7 scan inputs, and 65 pins of one net up to 79 ps over the slew limit. The timing ECO stage, which `make signoff` includes, has not finished on the top. r15 ran it on r14, repaired setup to +3.4 ps with 54 cells added and 29 resized, and was stopped with its machine during the local route (runs/r15_top_eco.rst).
-- core_clk's insertion and skew on r14, 620.9 ps and 133.7 ps at SS against 590 and 100 (r12: 561.1 and 69.5). The latest sinks are those of stream unit 0, whose clock gate has no feed buffer and whose gated tree has four levels.
-- the top's `--release` run. The `levels` check failed in the top's whole r14 run, because lane_rx's last whole run was made on an earlier commit. lane_rx was then signed off whole again (SIGNOFF PASS, 27 checks), and `--only levels` on the top passed after it.
-- the timing ECO on the top. r17 ran it on the repeated r14 layout: the rule for stored wires rerouted 6,241 more nets, and the local route finished with 0 violations and no DRT-1231 stop, but signoff, run whole on it (SIGNOFF OPEN, 27 passed, `levels` among them), reads setup -122.2 ps over 297 endpoints (r14: -20.0 ps over 33), hold -0.8 ps on 1 and one slew pin, because the hold repair chained buffers into ctl_clk-to-core_clk paths while it saw their new nets with no wire (runs/r17_top_eco.rst). The stage now loads the routed database's global routes and estimates every net that a repair makes or changes from them, repairs hold against the SDC alone, and keeps 20 ps of setup on the paths it pads; on lane_rx, with repairs forced, no changed net was left without wire, where the stage as in r17 left 53 of 487, and hold came out 2.1 ps under the repair's figure, which the hold margin, now 5 ps, covers (runs/r18_eco_estimates.rst). It has not yet run on the top with these changes, and the hand-off views have not been written from r14 or r17.
+- one pin over the slew limit on the top after the ECO (r18): `_089784_/Y`, an INVx3 of the register block at the west edge driving `cfg_lane_enable[19]` alone to u_lane3 over about 270 um, 0.352 ns at SS against 320 ps. It was over in r14 too (0.348 ns). The ECO's slew repair counts it among its violations and leaves it, with either parasitics source, for a reason not yet found (runs/r18_eco_estimates.rst). It is the only item that keeps the top from SIGNOFF PASS.
+- the top's `--release` run on r18's ECO database, which fails on the slew pin above, the only check that does not pass in it; release 1.0 stays on its earlier layouts and no later release is marked
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
