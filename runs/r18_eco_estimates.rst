@@ -186,6 +186,20 @@ detailed_routing and with it set to placement alike. Why the repair passes
 it by is not yet known; a buffer half-way along the net, or a stronger
 driver, is what the net needs.
 
+Release run
+-----------
+
+``signoff run signoff/callisto_mlg.toml -D variant=eco --release`` then ran
+with the pending rows brought up to date, at 8 threads in 35 minutes::
+
+    FAIL  electrical   11 of 13 items passed, 374 s
+    PASS  slack        36 of 36 items passed, 379 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL callisto_mlg (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars take no pending row, so the slew pin fails it. Every other
+check passes, the record check against runs/signoff.csv among them.
+
 Own checks and hand-off
 -----------------------
 

@@ -88,7 +88,7 @@ Closed:
 Open (the slew item stands in signoff/pending with its figures):
 
 - one pin over the slew limit on the top after the ECO (r18): `_089784_/Y`, an INVx3 of the register block at the west edge driving `cfg_lane_enable[19]` alone to u_lane3 over about 270 um, 0.352 ns at SS against 320 ps. It was over in r14 too (0.348 ns). The ECO's slew repair counts it among its violations and leaves it, with either parasitics source, for a reason not yet found (runs/r18_eco_estimates.rst). It is the only item that keeps the top from SIGNOFF PASS.
-- the top's `--release` run on r18's ECO database, which fails on the slew pin above, the only check that does not pass in it; release 1.0 stays on its earlier layouts and no later release is marked
+- the top's `--release` run on r18's ECO database: SIGNOFF FAIL on the slew pin above, with 29 checks passed and no other failing; release 1.0 stays on its earlier layouts and no later release is marked
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
