@@ -11,7 +11,7 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 - lane_rx is signed off: `signoff run signoff/lane_rx.toml` and `--release` both give SIGNOFF PASS (r11).
 - callisto_mlg is not signed off. On r12 it misses setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, each in signoff/pending. Every other check passes on r12, run in three parts with the function checks in CI. No whole run in one piece and no `--release` run has been made on the top, and the timing ECO, which is meant to take out the last picoseconds, has not run on it.
 
-The release predates the 40G stream unit change. r14 has since built the top on that change, and r18 repeated it and ran the timing ECO on it; the figures in the table below are r18's where it measured them. On r18's ECO database the top passes every check of its whole `signoff` run but one pin over the slew limit (SIGNOFF OPEN with the pending rows brought up to date), so it is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from it, and doc/pins/ and doc/gray_bus_report.txt come from r18.
+The release predates the 40G stream unit change. r14 has since built the top on that change, and r18 repeated it and ran the timing ECO on it; the figures in the table below are r18's where it measured them. On r18's ECO database the top's whole `signoff` run passes every check but two: slew, with one pin over the limit, and slack, which failed only on a pending row that nothing failed under any more and passed with `--only slack` once the row was removed. Its `--release` run fails on the slew pin alone (29 passed), so it is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from it, and doc/pins/ and doc/gray_bus_report.txt come from r18.
 
 ## Targets and results
 
