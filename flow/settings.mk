@@ -65,3 +65,7 @@ export ECO_SLEW_MARGIN = 5
 # on routed wires than the repair had seen; one or two buffers per path are
 # all that the hold misses of r14 call for.
 export ECO_HOLD_SETUP_MARGIN = 20
+# A pin that the slew repair leaves over its limit gets this buffer half-way
+# along its net (eco.tcl, "Slew that the repair leaves"): the far half of
+# the one such net so far is some 135 um of wire to a partition pin.
+export ECO_SLEW_BUFFER_CELL = BUFx4_ASAP7_75t_R

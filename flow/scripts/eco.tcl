@@ -261,6 +261,173 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_LATE_PS] } {
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 check_estimates "slew repair"
 
+# SLEW THAT THE REPAIR LEAVES
+# repair_design judges a net by models of its own: a lumped load when it
+# sizes the driver, and Elmore delays on a Steiner tree estimated from the
+# layer RC when it places buffers. The timer's slew on a long, resistive
+# extracted wire can be over both. r14 and r18 had one such net:
+# cfg_lane_enable[19], an INVx3 at the west edge driving 270 um of wire to
+# u_lane3, at 0.348 ns against 0.320 ns, which repair_design counted among
+# its violations and left as it was. Every pin that the timer still finds
+# over its limit gets ECO_SLEW_BUFFER_CELL half-way along its net: after the
+# driver, half-way to its loads' centre, where the driver's pin is over, or
+# before the one load, half-way from the driver, where only a load is over.
+# A point on a block moves just off its nearest edge; legalization places
+# the buffer on a row.
+proc slew_violators { } {
+  set report [sta::redirect_string_begin]
+  report_check_types -max_slew -violators -verbose -digits 4
+  set report [sta::redirect_string_end]
+  set pins {}
+  set pin ""
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if { $line eq "" || $line eq "max slew" || [regexp {^-+$} $line] } {
+      continue
+    }
+    if { [regexp {^Pin (\S+) [\^v]$} $line -> name] } {
+      set pin $name
+    } elseif { [regexp {^max slew\s+[-0-9.]+$} $line] || [regexp {^slew\s+[-0-9.]+$} $line] } {
+      continue
+    } elseif { [regexp {^Slack\s+(-[0-9.]+) \(VIOLATED\)$} $line -> slack] && $pin ne "" } {
+      lappend pins $pin $slack
+      set pin ""
+    } else {
+      utl::error FLW 886 "eco: unread line in the slew report: $line"
+    }
+  }
+  if { [llength $pins] / 2 != [sta::max_slew_violation_count] } {
+    utl::error FLW 886 "eco: the slew report names [expr { [llength $pins] / 2 }] pins, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+proc pin_point { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  return [list $x $y]
+}
+
+# A point on a block (or its 1 um margin) moves 1.5 um past the block's
+# nearest edge.
+proc off_blocks { x y } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr { $dbu * 3 / 2 }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $dbu }]
+    set x1 [expr { [$box xMax] + $dbu }]
+    set y0 [expr { [$box yMin] - $dbu }]
+    set y1 [expr { [$box yMax] + $dbu }]
+    if { $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 } {
+      continue
+    }
+    set moves [list [list [expr { $x - $x0 }] [expr { [$box xMin] - $margin }] $y] \
+      [list [expr { $x1 - $x }] [expr { [$box xMax] + $margin }] $y] \
+      [list [expr { $y - $y0 }] $x [expr { [$box yMin] - $margin }]] \
+      [list [expr { $y1 - $y }] $x [expr { [$box yMax] + $margin }]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+  }
+  return [list $x $y]
+}
+
+proc repair_slew_left { buffer_cell } {
+  set violators [slew_violators]
+  utl::info FLW 885 "eco: [expr { [llength $violators] / 2 }] pins over their slew limit after repair_design"
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set drivers [dict create]
+  set loads [dict create]
+  foreach {name slack} $violators {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set iterm NULL
+    if { [llength $pin] == 1 } {
+      set iterm [sta::sta_to_db_pin $pin]
+    }
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::warn FLW 885 "eco: slew on $name left, not a connected cell pin"
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$net getSigType] eq "CLOCK" } {
+      utl::warn FLW 885 "eco: slew on $name left, on the clock net [$net getName]"
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      dict set drivers [$net getName] $iterm
+    } else {
+      dict lappend loads [$net getName] [list $iterm $pin]
+    }
+  }
+  set count 0
+  foreach net_name [lsort -unique [concat [dict keys $drivers] [dict keys $loads]]] {
+    set net [$block findNet $net_name]
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { $driver eq "NULL" || [llength $sinks] == 0 || [llength [$net getBTerms]] > 0 } {
+      utl::warn FLW 885 "eco: slew on net $net_name left, not a net from a cell to cells"
+      continue
+    }
+    # The driver's pin over: one buffer after the driver for every load.
+    # Loads alone over: one buffer before those loads.
+    set over_pins {}
+    if { [dict exists $drivers $net_name] } {
+      set far $sinks
+    } else {
+      set far {}
+      foreach sink [dict get $loads $net_name] {
+        lassign $sink iterm pin
+        lappend far $iterm
+        lappend over_pins $pin
+      }
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach sink $far {
+      lassign [pin_point $sink] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    lassign [pin_point $driver] dx dy
+    lassign [off_blocks [expr { round(($dx + $sx / [llength $far]) / 2.0) }] \
+      [expr { round(($dy + $sy / [llength $far]) / 2.0) }]] x y
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    set names [list -buffer_name eco_slew_buf_$count -net_name eco_slew_net_$count]
+    if { [llength $over_pins] == 0 } {
+      insert_buffer -buffer_cell $buffer_cell -net [timer_net $net_name] -location $location {*}$names
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -net [timer_net $net_name] -load_pins $over_pins \
+        -location $location {*}$names
+    }
+    incr count
+    utl::info FLW 885 [format "eco: %s on %s, %s, at (%.1f, %.1f) um" $buffer_cell $net_name \
+      [expr { [llength $over_pins] ? "before [llength $over_pins] of [llength $sinks] loads" : "after its driver" }] {*}$location]
+  }
+  utl::info FLW 885 "eco: $count buffers for slew that repair_design left"
+  return $count
+}
+
+set slew_buffers 0
+if { [env_var_exists_and_non_empty ECO_SLEW_BUFFER_CELL] } {
+  set slew_buffers [repair_slew_left $::env(ECO_SLEW_BUFFER_CELL)]
+  check_estimates "slew buffers"
+  utl::info FLW 885 "eco: [sta::max_slew_violation_count] pins over their slew limit after the slew buffers"
+}
+
 # Setup repair is capped in iterations and hold repair in buffers, so that
 # repair on the top takes minutes. The buffer count restarts whenever a
 # buffer is backed out, so the cap is loose. Either limit ends repair_timing
