@@ -285,7 +285,7 @@ proc slew_violators { } {
     if { $line eq "" || $line eq "max slew" || [regexp {^-+$} $line] } {
       continue
     }
-    if { [regexp {^Pin (\S+) [\^v]$} $line -> name] } {
+    if { [regexp {^Pin (\S+) [\^v]( \(corner \S+\))?$} $line -> name] } {
       set pin $name
     } elseif { [regexp {^max slew\s+[-0-9.]+$} $line] || [regexp {^slew\s+[-0-9.]+$} $line] } {
       continue
@@ -296,10 +296,31 @@ proc slew_violators { } {
       utl::error FLW 886 "eco: unread line in the slew report: $line"
     }
   }
-  if { [llength $pins] / 2 != [sta::max_slew_violation_count] } {
-    utl::error FLW 886 "eco: the slew report names [expr { [llength $pins] / 2 }] pins, the timer counts [sta::max_slew_violation_count]"
+  # A pin over at more than one corner is reported once a corner.
+  set worst [dict create]
+  foreach {name slack} $pins {
+    if { ![dict exists $worst $name] || $slack < [dict get $worst $name] } {
+      dict set worst $name $slack
+    }
   }
-  return $pins
+  set count [sta::max_slew_violation_count]
+  if { [llength $pins] / 2 != $count && [dict size $worst] != $count } {
+    utl::error FLW 886 "eco: the slew report names [dict size $worst] pins in [expr { [llength $pins] / 2 }] entries, the timer counts $count"
+  }
+  return $worst
+}
+
+# The timer's pin of a name: a bus bit of a block's port (u_lane3/
+# cfg_lane_enable[4]) is found only with its brackets as they are, a name
+# with brackets inside it only with them escaped.
+proc timer_pin { name } {
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    set pin [get_pins -quiet $pattern]
+    if { [llength $pin] == 1 } {
+      return $pin
+    }
+  }
+  return ""
 }
 
 proc pin_point { iterm } {
@@ -346,9 +367,9 @@ proc repair_slew_left { buffer_cell } {
   set drivers [dict create]
   set loads [dict create]
   foreach {name slack} $violators {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [timer_pin $name]
     set iterm NULL
-    if { [llength $pin] == 1 } {
+    if { $pin ne "" } {
       set iterm [sta::sta_to_db_pin $pin]
     }
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
@@ -387,6 +408,14 @@ proc repair_slew_left { buffer_cell } {
     set over_pins {}
     if { [dict exists $drivers $net_name] } {
       set far $sinks
+      foreach sink $sinks {
+        set name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+        set pin [timer_pin $name]
+        if { $pin eq "" } {
+          utl::error FLW 899 "eco: the timer has no pin $name"
+        }
+        lappend over_pins $pin
+      }
     } else {
       set far {}
       foreach sink [dict get $loads $net_name] {
@@ -407,15 +436,14 @@ proc repair_slew_left { buffer_cell } {
       [expr { round(($dy + $sy / [llength $far]) / 2.0) }]] x y
     set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
     set names [list -buffer_name eco_slew_buf_$count -net_name eco_slew_net_$count]
-    if { [llength $over_pins] == 0 } {
-      insert_buffer -buffer_cell $buffer_cell -net [timer_net $net_name] -location $location {*}$names
-    } else {
-      insert_buffer -buffer_cell $buffer_cell -net [timer_net $net_name] -load_pins $over_pins \
-        -location $location {*}$names
-    }
+    # Every load that the buffer takes is named: given the net instead, the
+    # command stopped on the top with RSZ-3001 (the net could not be
+    # converted to a database net).
+    insert_buffer -buffer_cell $buffer_cell -load_pins $over_pins -location $location {*}$names
     incr count
-    utl::info FLW 885 [format "eco: %s on %s, %s, at (%.1f, %.1f) um" $buffer_cell $net_name \
-      [expr { [llength $over_pins] ? "before [llength $over_pins] of [llength $sinks] loads" : "after its driver" }] {*}$location]
+    utl::info FLW 885 [format "eco: %s on %s, before %d of its %d loads (%s pin over), at (%.1f, %.1f) um" \
+      $buffer_cell $net_name [llength $over_pins] [llength $sinks] \
+      [expr { [dict exists $drivers $net_name] ? "the driver's" : "a load" }] {*}$location]
   }
   utl::info FLW 885 "eco: $count buffers for slew that repair_design left"
   return $count
