@@ -105,12 +105,18 @@ proc changed_signal_nets { } {
   return $nets
 }
 
+# The timer's net of a database name. A name that the database holds with
+# its brackets escaped (cfg_lane_enable\[19\], a port's net) is found as it
+# is, an internal one with brackets (a bus bit of a register) once they are
+# escaped.
 proc timer_net { name } {
-  set net [sta::find_net [string map {[ \\[ ] \\]} $name]]
-  if { $net eq "" } {
-    utl::error FLW 899 "eco: the timer has no net $name"
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [sta::find_net $pattern]
+    if { $net ne "" && $net ne "NULL" } {
+      return $net
+    }
   }
-  return $net
+  utl::error FLW 899 "eco: the timer has no net $name"
 }
 
 # Every changed net must have an estimated wire before the next repair reads
