@@ -56,7 +56,12 @@ export HOLD_SLACK_MARGIN = 20
 # r18's trial on lane_rx, hold repaired to +21.0 ps read +18.9 ps once the
 # new nets were routed and extracted (estimated wire 320.6 fF, extracted
 # 228.5 fF). The slew margin is in percent of the library limit.
-export ECO_SETUP_MARGIN = 3
+# The setup margin covers what the repair's estimates and the local route
+# miss: on the same top, repaired to +3.4 ps on the estimates, setup came out
+# at +0.117 ps in signoff after r18's ECO and at -1.092 ps after r19's (whose
+# route also took some 6,200 untouched nets that land on pins). 10 ps is
+# twice the larger loss; it has not been run yet.
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
 # The hold repair keeps a wider setup margin on the paths it pads than the
