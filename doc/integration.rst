@@ -9,15 +9,16 @@ notes cover what the chip must provide and what it receives. The ports and
 their protocols are specified in the interface specification, and the sizes
 and budgets are derived in the plan.
 
-Every measured figure below names the run that made it: r11 for ``lane_rx``
-(whose netlist and views equal r06's) and r12 for the top.
+Every measured figure below names the run that made it. r19 is the latest
+build of both levels: ``lane_rx`` with the netlist of r06 and r11, and the
+top after the timing ECO.
 
 Clocks
 ------
 
 ==============  =====  =====  ===============  ====================  ==========================  ================
 Clock           Edge   Layer  Pin centre (um,  Frequency             Relation                    Insertion / skew
-                              r12)                                                               limit
+                              r19)                                                               limit
 ==============  =====  =====  ===============  ====================  ==========================  ================
 ``core_clk``    west   M4     y = 98.172       1.0 GHz from the PLL  reference                   590 / 100 ps
 ``rx_clk0``     south  M5     x = 51.708       322.27 MHz, 100 ppm   asynchronous to all others  500 / 80 ps
@@ -43,26 +44,29 @@ extracted parasitics and the 5% derate, from the project's own clock check
 Level         Clock       Corner  Sinks   Earliest (ps)   Latest (ps)  Spread     Run
                                                                        (ps)
 ============  ==========  ======  ======  ==============  ===========  =========  ===
-callisto_mlg  core_clk    SS      17,407  491.6           561.1        69.5       r12
-callisto_mlg  core_clk    FF      17,407  304.8           367.4        62.6       r12
-callisto_mlg  ctl_clk     SS      97      322.5           325.9        3.4        r12
-callisto_mlg  ctl_clk     FF      97      176.6           179.9        3.3        r12
-callisto_mlg  rx_clk0..3  SS      4,656   209.9           240.4        30.3       r12
-callisto_mlg  rx_clk0..3  FF      4,656   121.1           138.6        17.4       r12
-lane_rx       core_clk    SS      517     138.5           151.3        12.8       r11
-lane_rx       core_clk    FF      517     77.6            88.8         11.1       r11
-lane_rx       rx_clk      SS      4,656   207.0           237.3        30.3       r11
-lane_rx       rx_clk      FF      4,656   119.5           137.0        17.5       r11
+callisto_mlg  core_clk    SS      17,423  491.3           578.7        87.4       r19
+callisto_mlg  core_clk    FF      17,423  307.5           380.3        72.8       r19
+callisto_mlg  ctl_clk     SS      97      338.3           347.0        8.7        r19
+callisto_mlg  ctl_clk     FF      97      185.8           193.0        7.2        r19
+callisto_mlg  rx_clk0..3  SS      4,656   209.9           240.4        30.3       r19
+callisto_mlg  rx_clk0..3  FF      4,656   121.1           138.6        17.4       r19
+lane_rx       core_clk    SS      517     138.5           151.3        12.8       r19
+lane_rx       core_clk    FF      517     77.6            88.8         11.1       r19
+lane_rx       rx_clk      SS      4,656   207.0           237.3        30.3       r19
+lane_rx       rx_clk      FF      4,656   119.5           137.0        17.5       r19
 ============  ==========  ======  ======  ==============  ===========  =========  ===
 
 - The core_clk sinks include the 20 SRAM clock pins and every core_clk flop
   inside the partitions. The earliest sink and the spread leave out the
   ctl_clk divider's own clock pin, which is the source of ctl_clk and is
-  clocked from the first trunk repeater, at 36.7 ps (SS) and 20.6 ps (FF).
+  clocked from the first trunk repeater, at 36.5 ps (SS) and 20.3 ps (FF).
+- The timing ECO gives the clock gate of stream unit 0 a stronger cell and
+  its inner buffers BUFx12f, which brings that gate's 1,219 registers from
+  620.9 ps to 577.5 ps at SS (r19, as in r18).
 - Every clock meets its insertion and skew limit at both corners.
-- Port budgets count from the mean arrival at the port registers. In r12
-  the mean core_clk arrival is 486.9 ps at SS and 308.2 ps at FF, and the
-  mean ctl_clk arrival 301.4 ps and 166.0 ps.
+- Port budgets count from the mean arrival at the port registers. In r19
+  the mean core_clk arrival is 496.6 ps at SS and 314.7 ps at FF, and the
+  mean ctl_clk arrival 319.4 ps and 176.8 ps (signoff's figures).
 - The top's Liberty views give ``rx_clk<p>`` a clock-tree path of under 1 ps,
   because the rx_clk trees lie inside the partitions. Balance rx_clk on the
   figures above.
@@ -149,8 +153,8 @@ reaches only the first stage of its synchronizers, in the clock entry and in
 each partition, and that path is bounded at 700 ps from the pin at the slow
 corner in functional mode. The constraints give each reset pin an input
 delay of 0 against its clock with no reference pin, so the bound does not
-include the clock tree's insertion. In r12 the worst of them is
-``core_rst_n`` into ``u_lane3``, 369.6 ps of the 700 (330.4 ps of slack at
+include the clock tree's insertion. In r19 the worst of them is
+``core_rst_n`` into ``u_lane3``, 324.8 ps of the 700 (375.2 ps of slack at
 SS), timed flat across the hierarchy.
 
 Host lanes
@@ -291,19 +295,19 @@ the chains. The scan ports are on the east edge of the top.
 =====================  ==============  ========================  ======  ============  ===
 Scan bit (in and out)  Chain in        Clock                     Flops   ``scan_out``  Run
 =====================  ==============  ========================  ======  ============  ===
-2p (p = 0 to 3)        ``u_lane<p>``   ``rx_clk<p>``             4,656   true          r11
-2p+1 (p = 0 to 3)      ``u_lane<p>``   ``core_clk``              517     inverted      r11
-8                      top             ``core_clk``              7,660   true          r12
-9                      top             ``core_clk``              7,660   true          r12
-10                     top             ctl_clk (``core_clk``)    97      inverted      r12
+2p (p = 0 to 3)        ``u_lane<p>``   ``rx_clk<p>``             4,656   true          r19
+2p+1 (p = 0 to 3)      ``u_lane<p>``   ``core_clk``              517     inverted      r19
+8                      top             ``core_clk``              7,668   true          r19
+9                      top             ``core_clk``              7,668   true          r19
+10                     top             ctl_clk (``core_clk``)    97      inverted      r19
 =====================  ==============  ========================  ======  ============  ===
 
 Every scan flop is an SDFH, which has only QN, so each stage inverts. A
 chain's ``scan_out`` repeats ``scan_in`` after as many shift cycles as the
 chain has flops, inverted when that count is odd. The longest chain takes
-7,660 cycles, 76.6 us at 100 MHz. The shift simulation of r12
-(tests/scan/shift.py on the routed top with the r11 partitions) passed all 11
-chains in 8,172 cycles.
+7,668 cycles, 76.7 us at 100 MHz. The shift simulation of r19
+(tests/scan/shift.py on the routed top after the timing ECO, with the routed
+partitions) passed all 11 chains in 8,180 cycles.
 
 Shift mode is entered with the clocks stopped low:
 
@@ -360,15 +364,15 @@ out between the levels, since their drops add:
 ============  ========================  =================================  ===
 Level         Share                     Worst drop                         Run
 ============  ========================  =================================  ===
-lane_rx       0.5% (3.5 mV at 0.7 V)    0.12% (0.86 mV) VDD, 0.11% VSS     r11
-callisto_mlg  2.5% (17.5 mV at 0.7 V)   1.33% (9.32 mV) VDD, 1.10% VSS     r12
-Sum           3%                        1.45% VDD                          \-
+lane_rx       0.5% (3.5 mV at 0.7 V)    0.12% (0.86 mV) VDD, 0.11% VSS     r19
+callisto_mlg  2.5% (17.5 mV at 0.7 V)   1.48% (10.4 mV) VDD, 1.43% VSS     r19
+Sum           3%                        1.60% VDD                          \-
 ============  ========================  =================================  ===
 
 These figures come from the sign-off IR check, which feeds each net over its
 block pins on their top layer, so the top was fed along its whole M9 straps.
 The drop with the bump points above alone has not been measured. At the workload's activity
-the block draws 165.2 mW at TT (r12), with the twenty SRAMs at 2 mW each (about
+the block draws 165.3 mW at TT (r19), with the twenty SRAMs at 2 mW each (about
 57 mA at 0.7 V).
 
 Pin orders
@@ -394,8 +398,8 @@ doc/pins/. The file is generated and is not edited by hand.
 ============  =====  ====  =====  ====  =====  ===
 Level         South  West  North  East  Total  Run
 ============  =====  ====  =====  ====  =====  ===
-callisto_mlg  328    110   681    24    1,143  r12
-lane_rx       82     0     382    0     464    r11
+callisto_mlg  328    110   681    24    1,143  r19
+lane_rx       82     0     382    0     464    r19
 ============  =====  ====  =====  ====  =====  ===
 
 Hand-off views
@@ -442,12 +446,11 @@ Liberty views passes through one.
 Status
 ------
 
-``lane_rx`` is routed and signed off (r11, rebuilt with the same netlist
-in r18), and its views are built. The top's views, pin order and Gray-bus
-report are written from r18, the timing ECO on r14's layout (``make handoff
-TOP_VARIANT=eco``), which is not signed off: setup (+0.117 ps at SS) and hold
-(+3.312 ps at FF) pass, and one pin exceeds the slew limit by 32 ps
-(``cfg_lane_enable[19]``). The open item stands with its figure in
-signoff/pending and the run records in runs/. The measured figures in these
-notes other than the pin order and the Gray-bus report are still r11's and
-r12's; they have not yet been taken again from r18.
+``lane_rx`` is routed and signed off (r11, rebuilt with the same netlist in
+r18 and r19, SIGNOFF PASS whole and with ``--release`` in r19), and its
+views are built. The top's latest layout is r19, the timing ECO on r14's
+routed layout (``make handoff TOP_VARIANT=eco``). It is not signed off:
+hold passes, no pin is over the slew limit, and setup misses by 1.092 ps at
+SS on one deskew control endpoint. The open item stands with its figure in
+signoff/pending and the run records in runs/. The figures in these notes
+name their run; those still from r11 and r12 have not been taken again.

@@ -33,6 +33,8 @@ r16  callisto_mlg  global route        +0.0046   -           +0.010     0       
 r17  callisto_mlg  GDS, timing ECO     -0.126    -15.418     -0.0008    0         0    54 cells added, 29 resized   r17_top_eco.rst
 r18  lane_rx       timing ECO trial    +0.170    0           +0.0189    0         0    243 cells added (forced)     r18_eco_estimates.rst
 r18  callisto_mlg  GDS, timing ECO     +0.0001   0           +0.0033    0         0    50 cells added, 28 resized   r18_eco_estimates.rst
+r19  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r19_slew_buffer.rst
+r19  callisto_mlg  GDS, timing ECO     -0.0011   -0.0011     +0.0031   0         0    51 cells added, 28 resized   r19_slew_buffer.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
@@ -42,4 +44,5 @@ corners in one session. Cells are placed logic cells without taps.
 r17's ECO figures and r18's lane_rx trial are OpenROAD's on the ECO's
 extraction, not signoff's; the trial forced its repairs with a 21 ps hold
 margin. r18's top row is signoff's whole run on the ECO's database (1 pin
-over the slew limit).
+over the slew limit), and so is r19's (no pin over; setup misses on 1
+endpoint).

@@ -123,6 +123,8 @@ Routed netlists (r14 top, r11          1.5606      16,386         PASS     688  
 lane_rx), RTL of 1afb35c, +100 ppm
 Routed netlists (r18 top after the     1.5606      16,386         PASS     355    13
 timing ECO, r18 lane_rx), +100 ppm
+Routed netlists (r19 top after the     1.5606      16,386         PASS     365    18
+timing ECO, r19 lane_rx), +100 ppm
 =====================================  ==========  =============  =======  =====  ==========
 
 ``signoff run signoff/callisto_mlg.toml --only bench`` passed all twelve runs
@@ -210,4 +212,8 @@ What was not run
   SHA-1 0e1f47a4758a72de63c26ca922c48318c295902c, lane_rx fa0a47b5) ran with
   the bench of commit 6cb74c1 and checked 1,260 to 1,327 blocks per host lane,
   on a faster machine.
+  The top of r19 after the timing ECO with its slew buffer (RTL of 1afb35c,
+  top SHA-1 6f12f5bff1f230076a937e8812acf6b840f83191, lane_rx fa0a47b5) ran
+  with the bench of commit 1d94e6a (SHA-1 e3b0ad74) and checked 1,260 to
+  1,327 blocks in order per host lane, with one stream start each.
 - The netlists were simulated at zero delay only, with no timing annotation.

@@ -2,7 +2,7 @@
 
 Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a 1.0 GHz core clock. It locks, deskews and reorders the twenty MLG PCS lanes that arrive on four 25.78125 Gb/s SerDes lanes, rebuilds the 10GBASE-R and 40GBASE-R streams they carry, and delivers them on ten 66-bit host lanes with credit flow control. Four lane partitions (lane_rx) sit on the south edge of the top (callisto_mlg), which holds the deskew, the stream units, the elastic buffers, the registers and twenty SRAM macros. The specification is doc/plan.rst with doc/interface.rst, and doc/integration.rst has the notes for chip integration.
 
-![callisto_mlg routed, run r18 with the timing ECO](runs/figures/callisto_mlg_routed_r18.png)
+![callisto_mlg routed, run r19 with the timing ECO](runs/figures/callisto_mlg_routed_r19.png)
 
 ## Release 1.0
 
@@ -11,11 +11,11 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 - lane_rx is signed off: `signoff run signoff/lane_rx.toml` and `--release` both give SIGNOFF PASS (r11).
 - callisto_mlg is not signed off. On r12 it misses setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, each in signoff/pending. Every other check passes on r12, run in three parts with the function checks in CI. No whole run in one piece and no `--release` run has been made on the top, and the timing ECO, which is meant to take out the last picoseconds, has not run on it.
 
-The release predates the 40G stream unit change. r14 has since built the top on that change, and r18 repeated it and ran the timing ECO on it; the figures in the table below are r18's where it measured them. On r18's ECO database the top's whole `signoff` run passes every check but two: slew, with one pin over the limit, and slack, which failed only on a pending row that nothing failed under any more and passed with `--only slack` once the row was removed. Its `--release` run fails on the slew pin alone (29 passed), so it is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from it, and doc/pins/ and doc/gray_bus_report.txt come from r18.
+The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database; r19 ran the timing ECO, with its new handling of the slew that the repair leaves, on it, and the figures in the table below are r19's where it measured them. On r19's ECO database every check of the top's whole `signoff` run passes but slack (SIGNOFF FAIL, 28 passed; the run began with the pending list empty, and the slack row was added after it): setup misses by 1.092 ps at SS on one deskew control endpoint, in signoff/pending. The slew pin that r18 left is buffered and electrical passes. The top's `--release` run on r19 was killed once for memory and started again alone. lane_rx gives SIGNOFF PASS whole and with `--release` (r19). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it last ran whole on r18, and on r19 the pin orders were written again (equal to r18's) and doc/gray_bus_report.txt was read again.
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, and r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1, and r19 rebuilt both levels from commit 30c70f8 (the same again) and ran the ECO of commit 1d94e6a, which buffers the slew that its repair leaves, on the top. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -30,18 +30,18 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, signoff again at r14 and r16 |
 | lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again at r14 and r16 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
-| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +0.117 ps at SS, hold +3.312 ps at FF, both modes (before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7) | r18 ECO, 6cb74c1 |
-| callisto_mlg setup and hold, flat across the hierarchy | not negative | +0.1 ps at SS, +3.3 ps at FF; +15.8 ps and +11.0 ps across partitions; every reset pin passes | r18 ECO, own checks |
-| callisto_mlg slew | at most 320 ps | 1 pin over: _089784_/Y, driving cfg_lane_enable[19] across the die, 0.352 ns at SS (r14: 65 pins of one net, up to 0.414 ns, and this pin) | r18 ECO, signoff |
-| core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 579.4 ps and 89.1 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r18 ECO, own checks |
-| ctl_clk insertion | at most 420 ps | 348.2 ps | r18 ECO, own checks |
-| rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r18 ECO, own checks |
-| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt) | r18 ECO, own checks |
-| SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r11, r18 ECO own checks |
-| Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r11, r18 ECO own checks |
-| callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass); the ECO's local route 0 after 4 passes, 727,374 um | r14, repeated in r17 and r18 |
-| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean, clean, 1.48% | r18 ECO, signoff |
-| callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r18 ECO, signoff goals |
+| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -1.092 ps at SS on 1 of 32,165 endpoints (func), hold +3.066 ps at FF (r18's ECO: +0.117 ps and +3.312 ps; before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7) | r19 ECO, 1d94e6a |
+| callisto_mlg setup and hold, flat across the hierarchy | not negative | -1.1 ps at SS (the same endpoint), +3.1 ps at FF; +17.7 ps and +8.5 ps across partitions; every reset pin passes | r19 ECO, own checks |
+| callisto_mlg slew | at most 320 ps | none over (r18: 1 pin, _089784_/Y driving cfg_lane_enable[19] across the die at 0.352 ns, now buffered half-way; r14: 65 pins of one net and that pin) | r19 ECO, signoff |
+| core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.7 ps and 87.4 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r19 ECO, own checks |
+| ctl_clk insertion | at most 420 ps | 347.0 ps | r19 ECO, own checks |
+| rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r19 ECO, own checks |
+| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt) | r19 ECO, own checks |
+| SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r19 own checks |
+| Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r19 own checks |
+| callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass); the ECO's local route 0 after 4 passes, 727,336 um | r14, repeated in r17, r18 and r19; ECO r19 |
+| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean, clean, 1.48% | r19 ECO, signoff |
+| callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r19 ECO, signoff goals |
 | Cells at synthesis, buffers and ties aside | at most 1.5 times the locked figure, 52,000 for lane_rx and 83,000 for the top | 23,359 lane_rx; 83,534 top (82,001 at r12, before the stream unit change) | r11, signoff size on the flow's synthesis of the top |
 
 ## Tools
@@ -62,7 +62,7 @@ make test
 
 This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO test at depths 6 and 12, the four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants` on the top, lane_rx through placement with its chains stitched and its constraint, supply, floorplan and scan shift checks, the top's synthesis, the reset simulation of both synthesized netlists, and `signoff run --early` on both levels. The function run, whose mutants take most of CI's time, gets all but two of the machine's threads (at least 4), since the flow stream beside it runs mostly one thread; the other signoff runs get half the machine, 4 to 8.
 
-`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r18.
+`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18. Since r19 it also buffers any pin that its slew repair leaves over the limit, which took the last slew pin, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r19. r19 ran the steps of `make signoff` one at a time from an empty build folder; the target has not yet run in one piece from a clean checkout. After r19 the ECO's setup margin was raised from 3 to 10 ps (flow/settings.mk), which no run has used yet.
 
 `make handoff` writes each level's database, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/, copies the pin orders to doc/pins/ and writes the Gray-bus report to doc/gray_bus_report.txt. `make gate-workload` runs the bench's workload at zero delay on the routed netlists.
 
@@ -80,15 +80,17 @@ Closed:
 - the top's whole `signoff run` in one piece (r14): 26 checks pass, drc, lvs and ir among them
 - both levels rebuilt from the committed files on a new machine (r16): lane_rx with the same netlist and SIGNOFF PASS whole again, the top the same as r14 in synthesis, placement, the tree and the global routes
 - the top's setup, hold and clock insertion, by the timing ECO on r14's layout (r18): setup +0.117 ps at SS and hold +3.312 ps at FF in signoff's whole run, flat timing +0.1 ps and +3.3 ps, core_clk 579.4 ps with 89.1 ps of skew, and every own check passing on the ECO's database
-- the top rebuilt again from the committed files (r18), the same as r14 through detailed routing, and lane_rx with the same netlist, SIGNOFF PASS whole
+- the top rebuilt again from the committed files (r18 and r19), the same as r14 through detailed routing, and lane_rx with the same netlist, SIGNOFF PASS whole and with `--release` (r19)
+- the top's slew: the ECO buffers the pin that its repair left (r19), and electrical passes in signoff's whole run
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
-- hand-off views of both levels (`make handoff TOP_VARIANT=eco`), pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, from lane_rx of r18 (r11's netlist) and the top's ECO database of r18
+- hand-off views of both levels (`make handoff TOP_VARIANT=eco`), pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, from lane_rx of r18 (r11's netlist) and the top's ECO database of r18; the pin orders written from r19 are the same, and the Gray-bus report is read again from r19
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's included (runs/workload.rst)
 
-Open (the slew item stands in signoff/pending with its figures):
+Open (the slack item stands in signoff/pending with its figures):
 
-- one pin over the slew limit on the top after the ECO (r18): `_089784_/Y`, an INVx3 of the register block at the west edge driving `cfg_lane_enable[19]` alone to u_lane3 over about 270 um, 0.352 ns at SS against 320 ps. It was over in r14 too (0.348 ns). The ECO's slew repair counts it among its violations and leaves it, with either parasitics source, for a reason not yet found (runs/r18_eco_estimates.rst). It is the only item that keeps the top from SIGNOFF PASS.
-- the top's `--release` run on r18's ECO database: SIGNOFF FAIL on the slew pin above, with 29 checks passed and no other failing; release 1.0 stays on its earlier layouts and no later release is marked
+- setup on the top after the ECO (r19): -1.092 ps at SS in func on 1 of 32,165 endpoints, from `u_deskew.u_control.map_q[3][9]` to `unread_q[4][12]`. The ECO's repairs had setup at +3.4 ps on their estimates before the local route, and r18's ECO on the same layout ended at +0.117 ps. It is the only item that keeps the top from SIGNOFF PASS. The ECO's setup margin is now 10 ps for the next run (runs/r19_slew_buffer.rst).
+- the top's `--release` run on r19's ECO database: killed once for memory beside the whole run and started again alone; release 1.0 stays on its earlier layouts and no later release is marked
+- `make signoff` in one piece from a clean checkout
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
