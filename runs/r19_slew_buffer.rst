@@ -228,3 +228,9 @@ delay on the routed netlists (top SHA-1 6f12f5bf, lane_rx fa0a47b5) and
 passed: 1.5606 G blocks/s, 16,386 source blocks in the window, 1,260 to
 1,327 blocks checked in order on each host lane, no block lost, duplicated
 or reordered (runs/workload.rst).
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL callisto_mlg (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars take no pending row, so the setup miss fails it; every
+other check passes. lane_rx's release run gave SIGNOFF PASS (above).

@@ -11,7 +11,7 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 - lane_rx is signed off: `signoff run signoff/lane_rx.toml` and `--release` both give SIGNOFF PASS (r11).
 - callisto_mlg is not signed off. On r12 it misses setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, each in signoff/pending. Every other check passes on r12, run in three parts with the function checks in CI. No whole run in one piece and no `--release` run has been made on the top, and the timing ECO, which is meant to take out the last picoseconds, has not run on it.
 
-The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database; r19 ran the timing ECO, with its new handling of the slew that the repair leaves, on it, and the figures in the table below are r19's where it measured them. On r19's ECO database every check of the top's whole `signoff` run passes but slack (SIGNOFF FAIL, 28 passed; the run began with the pending list empty, and the slack row was added after it): setup misses by 1.092 ps at SS on one deskew control endpoint, in signoff/pending. The slew pin that r18 left is buffered and electrical passes. The top's `--release` run on r19 was killed once for memory and started again alone. lane_rx gives SIGNOFF PASS whole and with `--release` (r19). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it last ran whole on r18, and on r19 the pin orders were written again (equal to r18's) and doc/gray_bus_report.txt was read again.
+The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database; r19 ran the timing ECO, with its new handling of the slew that the repair leaves, on it, and the figures in the table below are r19's where it measured them. On r19's ECO database every check of the top's whole `signoff` run passes but slack (SIGNOFF FAIL, 28 passed; the run began with the pending list empty, and the slack row was added after it): setup misses by 1.092 ps at SS on one deskew control endpoint, in signoff/pending. The slew pin that r18 left is buffered and electrical passes. The top's `--release` run on r19 gives SIGNOFF FAIL on slack alone, with 29 checks passed, the record check among them. lane_rx gives SIGNOFF PASS whole and with `--release` (r19). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it last ran whole on r18, and on r19 the pin orders were written again (equal to r18's) and doc/gray_bus_report.txt was read again.
 
 ## Targets and results
 
@@ -89,7 +89,7 @@ Closed:
 Open (the slack item stands in signoff/pending with its figures):
 
 - setup on the top after the ECO (r19): -1.092 ps at SS in func on 1 of 32,165 endpoints, from `u_deskew.u_control.map_q[3][9]` to `unread_q[4][12]`. The ECO's repairs had setup at +3.4 ps on their estimates before the local route, and r18's ECO on the same layout ended at +0.117 ps. It is the only item that keeps the top from SIGNOFF PASS. The ECO's setup margin is now 10 ps for the next run (runs/r19_slew_buffer.rst).
-- the top's `--release` run on r19's ECO database: killed once for memory beside the whole run and started again alone; release 1.0 stays on its earlier layouts and no later release is marked
+- the top's `--release` run on r19's ECO database: SIGNOFF FAIL on the setup miss above, 29 checks passed and no other failing; release 1.0 stays on its earlier layouts and no later release is marked
 - `make signoff` in one piece from a clean checkout
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
