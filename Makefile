@@ -110,14 +110,27 @@ lane_rx-place:
 # Timing views are written one corner a session: with several corners
 # loaded, every view gets the slow clock-to-output. VIEW_SOURCE is the stage
 # they are written from (3_place for the top's early runs, 6_final at the end),
-# in the top's TOP_VARIANT (the ECO's database once it has run).
+# in the top's TOP_VARIANT (the ECO's database once it has run). They are
+# written to a folder of their own and replace a view only where its content
+# differs, so that a view written again unchanged keeps its date and the
+# flow's later stages that read it (the top's synthesis and floorplan) are not
+# run again.
 VIEW_SOURCE ?= 3_place
 views = \
+  rm -rf $(CURDIR)/build/$(1)/views.new && \
   for corner in slow fast typical; do \
-    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/build/$(1)/views \
+    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/build/$(1)/views.new \
     $(call orfs,$(1)) FLOW_VARIANT=$(call variant,$(1)) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
       RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-  done
+  done && \
+  mkdir -p $(CURDIR)/build/$(1)/views && \
+  for view in $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib; do \
+    new=$(CURDIR)/build/$(1)/views.new/$$view; old=$(CURDIR)/build/$(1)/views/$$view; \
+    test -s $$new || { echo "views: $$view was not written" >&2; exit 1; }; \
+    if cmp -s $$new $$old; then echo "views: $$view unchanged"; \
+    else cp $$new $$old && echo "views: $$view written"; fi; \
+  done && \
+  rm -rf $(CURDIR)/build/$(1)/views.new
 
 lane_rx-views:
 	$(call views,lane_rx)
