@@ -60,7 +60,9 @@ export HOLD_SLACK_MARGIN = 20
 # miss: on the same top, repaired to +3.4 ps on the estimates, setup came out
 # at +0.117 ps in signoff after r18's ECO and at -1.092 ps after r19's (whose
 # route also took some 6,200 untouched nets that land on pins). 10 ps is
-# twice the larger loss; it has not been run yet.
+# twice the larger loss. In r20 the repair reached +10.0 ps and the routed
+# top still came out at -0.011 ps on the endpoint of r19's miss, so the
+# route can take all of it: the threshold swap below closes what is left.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
@@ -74,3 +76,10 @@ export ECO_HOLD_SETUP_MARGIN = 20
 # along its net (eco.tcl, "Slew that the repair leaves"): the far half of
 # the one such net so far is some 135 um of wire to a partition pin.
 export ECO_SLEW_BUFFER_CELL = BUFx4_ASAP7_75t_R
+# After the local route, setup under this margin on the extracted wires is
+# taken back by faster thresholds of the same cells (vt_swap.tcl), at most
+# ECO_SWAP_LIMIT of them. r20's routed top read -0.011 ps in OpenROAD and in
+# signoff alike; a trial of the swap on that database gave +5.6 ps with
+# three cells, and hold stayed at +3.5 ps.
+export ECO_SWAP_SETUP_MARGIN = 5
+export ECO_SWAP_LIMIT = 200

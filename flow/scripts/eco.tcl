@@ -831,6 +831,27 @@ dict for {name cap} $estimated_caps {
 }
 utl::info FLW 888 [format "eco: %d changed nets, wire %.1f fF as estimated in repair, %.1f fF extracted" \
   [dict size $estimated_caps] [expr { $estimated * 1e15 }] [expr { $extracted * 1e15 }]]
+
+# THRESHOLD SWAP
+# What the local route leaves short of ECO_SWAP_SETUP_MARGIN is taken back
+# on the routed wires by faster thresholds of the same cells (vt_swap.tcl),
+# which move no cell and no wire. In r20 the setup repair reached +10.0 ps
+# on its estimates and the routed, extracted top came out at -0.011 ps in
+# signoff on one deskew control endpoint; OpenROAD read the same figure
+# here, with the extraction that signoff reads.
+if { [env_var_exists_and_non_empty ECO_SWAP_SETUP_MARGIN] } {
+  source [file join [file dirname [info script]] vt_swap.tcl]
+  set swapped [vt_swap $::env(ECO_SWAP_SETUP_MARGIN) $::env(ECO_SWAP_LIMIT)]
+  if { $swapped > 0 } {
+    if { [worst_slack -max] < $::env(ECO_SWAP_SETUP_MARGIN) } {
+      utl::warn FLW 884 [format "eco: setup %.1f ps after the threshold swap, short of its %s ps" \
+        [worst_slack -max] $::env(ECO_SWAP_SETUP_MARGIN)]
+    }
+    log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    report_figures "after threshold swap"
+  }
+}
+
 if { [worst_slack -max] < $setup_before } {
   utl::warn FLW 887 [format "eco: setup is worse than before the round (%.1f ps against %.1f ps)" \
     [worst_slack -max] $setup_before]
