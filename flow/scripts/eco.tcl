@@ -839,18 +839,28 @@ utl::info FLW 888 [format "eco: %d changed nets, wire %.1f fF as estimated in re
 # on its estimates and the routed, extracted top came out at -0.011 ps in
 # signoff on one deskew control endpoint; OpenROAD read the same figure
 # here, with the extraction that signoff reads.
+# extract_parasitics rewrites the wires of the database it runs on: from
+# r19's ECO database a DEF written after it was 70 MB against 130 MB
+# before, and r21's database, written after it, held 32 wires and vias
+# that its GDS lacked (signoff's lvs). So this session never writes the
+# database again: the swaps go to ECO_SWAP_FILE, and eco_swap.tcl applies
+# them to the 6_1_fill.odb written above, before the extraction.
+set swap_out [open $::env(ECO_SWAP_FILE) w]
 if { [env_var_exists_and_non_empty ECO_SWAP_SETUP_MARGIN] } {
   source [file join [file dirname [info script]] vt_swap.tcl]
   set swapped [vt_swap $::env(ECO_SWAP_SETUP_MARGIN) $::env(ECO_SWAP_LIMIT)]
-  if { $swapped > 0 } {
+  foreach {name master} $swapped {
+    puts $swap_out "$name $master"
+  }
+  if { [llength $swapped] > 0 } {
     if { [worst_slack -max] < $::env(ECO_SWAP_SETUP_MARGIN) } {
       utl::warn FLW 884 [format "eco: setup %.1f ps after the threshold swap, short of its %s ps" \
         [worst_slack -max] $::env(ECO_SWAP_SETUP_MARGIN)]
     }
-    log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
     report_figures "after threshold swap"
   }
 }
+close $swap_out
 
 if { [worst_slack -max] < $setup_before } {
   utl::warn FLW 887 [format "eco: setup is worse than before the round (%.1f ps against %.1f ps)" \

@@ -13,7 +13,10 @@
 # cells, clock gates and cells that the flow may not use are never taken.
 #
 # Sourced by eco.tcl after the local route, with the extracted parasitics
-# read. vt_swap returns the number of cells swapped.
+# read. vt_swap returns the swaps made, as pairs of instance and master. The
+# extraction has rewritten the wires of that session's database, so the
+# swaps are applied to the database written before it, in a session of its
+# own (eco_swap.tcl).
 
 proc vt_faster_name { name } {
   if { [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] } {
@@ -112,6 +115,7 @@ proc vt_swap { target_ps max_swaps } {
   set hold_floor [worst_slack -min]
   set violations_before [vt_violations]
   set tried [dict create]
+  set swapped {}
   set swaps 0
   set backed_out 0
   while { [worst_slack -max] < $target_ps && $swaps < $max_swaps } {
@@ -140,10 +144,11 @@ proc vt_swap { target_ps max_swaps } {
       continue
     }
     incr swaps
+    lappend swapped $name $faster
     utl::info FLW 882 [format "vt_swap: %s %s to %s, %.1f ps on the path, its endpoint %s from %.1f to %.1f ps" \
       $name $old_name $faster $delay $endpoint $slack $after]
   }
   utl::info FLW 883 [format "vt_swap: %d cells swapped, %d backed out, setup wns %.1f ps (target %.1f ps), hold wns %.1f ps" \
     $swaps $backed_out [worst_slack -max] $target_ps [worst_slack -min]]
-  return $swaps
+  return $swapped
 }
