@@ -448,9 +448,12 @@ Status
 
 ``lane_rx`` is routed and signed off (r11, rebuilt with the same netlist in
 r18 and r19, SIGNOFF PASS whole and with ``--release`` in r19), and its
-views are built. The top's latest layout is r19, the timing ECO on r14's
-routed layout (``make handoff TOP_VARIANT=eco``). It is not signed off:
-hold passes, no pin is over the slew limit, and setup misses by 1.092 ps at
-SS on one deskew control endpoint. The open item stands with its figure in
-signoff/pending and the run records in runs/. The figures in these notes
-name their run; those still from r11 and r12 have not been taken again.
+views are built. The top's figures here are from r19, the timing ECO on
+r14's routed layout (``make handoff TOP_VARIANT=eco``). It is not signed
+off: on r19 hold passes, no pin is over the slew limit, and setup misses by
+1.092 ps at SS on one deskew control endpoint. r21 closed setup with a
+threshold swap after the ECO's route (+5.594 ps), but its database was
+written after OpenROAD's extraction, which rewrote its wires, so its GDS
+fails lvs and drc and its views are not for use. The run records in runs/
+give the details. The figures in these notes name their run; those still
+from r11 and r12 have not been taken again.

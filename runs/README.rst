@@ -35,6 +35,10 @@ r18  lane_rx       timing ECO trial    +0.170    0           +0.0189    0       
 r18  callisto_mlg  GDS, timing ECO     +0.0001   0           +0.0033    0         0    50 cells added, 28 resized   r18_eco_estimates.rst
 r19  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r19_slew_buffer.rst
 r19  callisto_mlg  GDS, timing ECO     -0.0011   -0.0011     +0.0031   0         0    51 cells added, 28 resized   r19_slew_buffer.rst
+r20  lane_rx       signoff pass        +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r20_one_piece.rst
+r20  callisto_mlg  GDS, timing ECO     -0.00001  -0.00001    -          0         0    51 cells added, 37 resized   r20_one_piece.rst
+r21  lane_rx       signoff pass        +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r21_threshold_swap.rst
+r21  callisto_mlg  GDS, ECO, faulty    +0.0056   0           +0.0035   0         -    and 3 cells swapped          r21_threshold_swap.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
@@ -45,4 +49,8 @@ r17's ECO figures and r18's lane_rx trial are OpenROAD's on the ECO's
 extraction, not signoff's; the trial forced its repairs with a 21 ps hold
 margin. r18's top row is signoff's whole run on the ECO's database (1 pin
 over the slew limit), and so is r19's (no pin over; setup misses on 1
-endpoint).
+endpoint). r20's top run was stopped before it printed its figures: its
+slack check failed on setup alone (hold passed, its figure unread), and
+routing and drc had not reported. r21's top database had its wires rewritten by the ECO's
+extraction: its routing and drc checks fail on thousands of rule
+violations and its lvs on 32 missing wires, so its DRC column reads "-".

@@ -11,7 +11,7 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 - lane_rx is signed off: `signoff run signoff/lane_rx.toml` and `--release` both give SIGNOFF PASS (r11).
 - callisto_mlg is not signed off. On r12 it misses setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, each in signoff/pending. Every other check passes on r12, run in three parts with the function checks in CI. No whole run in one piece and no `--release` run has been made on the top, and the timing ECO, which is meant to take out the last picoseconds, has not run on it.
 
-The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database; r19 ran the timing ECO, with its new handling of the slew that the repair leaves, on it, and the figures in the table below are r19's where it measured them. On r19's ECO database every check of the top's whole `signoff` run passes but slack (SIGNOFF FAIL, 28 passed; the run began with the pending list empty, and the slack row was added after it): setup misses by 1.092 ps at SS on one deskew control endpoint, in signoff/pending. The slew pin that r18 left is buffered and electrical passes. The top's `--release` run on r19 gives SIGNOFF FAIL on slack alone, with 29 checks passed, the record check among them. lane_rx gives SIGNOFF PASS whole and with `--release` (r19). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it last ran whole on r18, and on r19 the pin orders were written again (equal to r18's) and doc/gray_bus_report.txt was read again.
+The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database. r19 ran the timing ECO on it: every check of the top's whole `signoff` run passes but slack, which misses by 1.092 ps at SS on one deskew control endpoint, and the top's `--release` run gives SIGNOFF FAIL on that alone (29 checks passed). r20 ran `make signoff` in one piece, with the build folder kept, and the ECO's setup margin raised to 10 ps: setup missed by 0.011 ps on the same endpoint. r21 ran it again with a threshold swap after the ECO's route, and signoff's whole run passed slack (setup +5.594 ps, hold +3.510 ps), but failed lvs, routing and drc, since that stage wrote the database after OpenROAD's extraction, which rewrites its wires. The stage now applies the swaps in a session of its own (commit 071fae2); r22 ran it (see Status). The table below gives r19's figures for the top's layout, since r21's layout is faulty. lane_rx gives SIGNOFF PASS whole and with `--release` (r19, and whole again in r20 and r21). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it ran whole on r21 (pin orders equal to the committed ones, Gray-bus figures equal to r19's), whose GDS is the faulty one, so r21's hand-off views are not for use.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, signoff again at r14 and r16 |
 | lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again at r14 and r16 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
-| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -1.092 ps at SS on 1 of 32,165 endpoints (func), hold +3.066 ps at FF (r18's ECO: +0.117 ps and +3.312 ps; before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7) | r19 ECO, 1d94e6a |
+| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -1.092 ps at SS on 1 of 32,165 endpoints (func), hold +3.066 ps at FF (r18's ECO: +0.117 ps and +3.312 ps; before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7; r21, with the threshold swap, +5.594 ps and +3.510 ps on a database whose wires had been rewritten, see above) | r19 ECO, 1d94e6a |
 | callisto_mlg setup and hold, flat across the hierarchy | not negative | -1.1 ps at SS (the same endpoint), +3.1 ps at FF; +17.7 ps and +8.5 ps across partitions; every reset pin passes | r19 ECO, own checks |
 | callisto_mlg slew | at most 320 ps | none over (r18: 1 pin, _089784_/Y driving cfg_lane_enable[19] across the die at 0.352 ns, now buffered half-way; r14: 65 pins of one net and that pin) | r19 ECO, signoff |
 | core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.7 ps and 87.4 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r19 ECO, own checks |
@@ -62,7 +62,7 @@ make test
 
 This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO test at depths 6 and 12, the four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants` on the top, lane_rx through placement with its chains stitched and its constraint, supply, floorplan and scan shift checks, the top's synthesis, the reset simulation of both synthesized netlists, and `signoff run --early` on both levels. The function run, whose mutants take most of CI's time, gets all but two of the machine's threads (at least 4), since the flow stream beside it runs mostly one thread; the other signoff runs get half the machine, 4 to 8.
 
-`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18. Since r19 it also buffers any pin that its slew repair leaves over the limit, which took the last slew pin, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r19. r19 ran the steps of `make signoff` one at a time from an empty build folder; the target has not yet run in one piece from a clean checkout. After r19 the ECO's setup margin was raised from 3 to 10 ps (flow/settings.mk), which no run has used yet.
+`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18. Since r19 it also buffers any pin that its slew repair leaves over the limit, which took the last slew pin, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r19. After the local route it swaps cells on the worst setup path to a faster threshold of the same cell, whose outline and pins are the same, until setup reaches 5 ps (flow/scripts/vt_swap.tcl), and applies the swaps in a session of its own to the database written before its extraction (flow/scripts/eco_swap.tcl). r19 ran the steps of `make signoff` one at a time from an empty build folder. r20 and r21 ran `make signoff` in one piece on a clean tree with the build folder kept: the flow's stages were up to date by their files' dates, the lane_rx views were written again unchanged (a view is replaced only where its content differs, so the top is not built again), and the ECO, signoff and the own checks ran. In one piece from an empty build folder it would take some six hours, and has not run.
 
 `make handoff` writes each level's database, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/, copies the pin orders to doc/pins/ and writes the Gray-bus report to doc/gray_bus_report.txt. `make gate-workload` runs the bench's workload at zero delay on the routed netlists.
 
@@ -83,14 +83,16 @@ Closed:
 - the top rebuilt again from the committed files (r18 and r19), the same as r14 through detailed routing, and lane_rx with the same netlist, SIGNOFF PASS whole and with `--release` (r19)
 - the top's slew: the ECO buffers the pin that its repair left (r19), and electrical passes in signoff's whole run
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
-- hand-off views of both levels (`make handoff TOP_VARIANT=eco`), pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, from lane_rx of r18 (r11's netlist) and the top's ECO database of r18; the pin orders written from r19 are the same, and the Gray-bus report is read again from r19
+- the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18 and r21: pin orders in doc/pins/ (the same from r18, r19 and r21) and the Gray-bus report in doc/gray_bus_report.txt, read from r21 with the same figures as r19's; r21's GDS is faulty (below), so its hand-off views are not for use
+- `make signoff` in one piece on a clean tree with the build folder kept (r20, r21), redoing the ECO, signoff and the own checks; the timing views are replaced only where their content differs
+- setup on the routed top by the ECO's threshold swap after its route: +5.594 ps at SS in signoff's whole run on r21 (hold +3.510 ps), on the layout that r21's fault spoilt; r22 repeats it on the corrected stage
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's included (runs/workload.rst)
 
-Open (the slack item stands in signoff/pending with its figures):
+Open:
 
-- setup on the top after the ECO (r19): -1.092 ps at SS in func on 1 of 32,165 endpoints, from `u_deskew.u_control.map_q[3][9]` to `unread_q[4][12]`. The ECO's repairs had setup at +3.4 ps on their estimates before the local route, and r18's ECO on the same layout ended at +0.117 ps. It is the only item that keeps the top from SIGNOFF PASS. The ECO's setup margin is now 10 ps for the next run (runs/r19_slew_buffer.rst).
-- the top's `--release` run on r19's ECO database: SIGNOFF FAIL on the setup miss above, 29 checks passed and no other failing; release 1.0 stays on its earlier layouts and no later release is marked
-- `make signoff` in one piece from a clean checkout
+- the top is not signed off. No layout yet passes every check of signoff's whole run: r19's misses setup by 1.092 ps on one endpoint; r21's passes slack, but its ECO stage wrote the database after OpenROAD's extraction, which rewrites the wires, and lvs (32 wires and vias missing from the GDS), routing (10,326 rule violations) and drc fail on it (runs/r21_threshold_swap.rst). The stage is corrected in commit 071fae2. r22, the ECO with the corrected stage on the same routed top, was started at that commit; no signoff result of it is recorded yet.
+- the top's `--release` run, the own checks, the gate workload and `make handoff` on a layout of the corrected stage; release 1.0 stays on its earlier layouts and no later release is marked
+- `make signoff` in one piece from an empty build folder (some six hours); r19 ran its steps one at a time from one
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
