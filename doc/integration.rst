@@ -454,6 +454,9 @@ off: on r19 hold passes, no pin is over the slew limit, and setup misses by
 1.092 ps at SS on one deskew control endpoint. r21 closed setup with a
 threshold swap after the ECO's route (+5.594 ps), but its database was
 written after OpenROAD's extraction, which rewrote its wires, so its GDS
-fails lvs and drc and its views are not for use. The run records in runs/
-give the details. The figures in these notes name their run; those still
+fails lvs and drc and its views are not for use. r22 applies the swaps to
+the database written before the extraction: signoff's lvs, routing, slack
+(+5.594 ps, hold +3.510 ps) and electrical checks pass on it, run alone,
+and every own check passes; signoff's whole run and its release run have
+not been made on it. The run records in runs/ give the details. The figures in these notes name their run; those still
 from r11 and r12 have not been taken again.

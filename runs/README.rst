@@ -39,6 +39,7 @@ r20  lane_rx       signoff pass        +0.169    0           +0.018     0       
 r20  callisto_mlg  GDS, timing ECO     -0.00001  -0.00001    -          0         0    51 cells added, 37 resized   r20_one_piece.rst
 r21  lane_rx       signoff pass        +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r21_threshold_swap.rst
 r21  callisto_mlg  GDS, ECO, faulty    +0.0056   0           +0.0035   0         -    and 3 cells swapped          r21_threshold_swap.rst
+r22  callisto_mlg  GDS, timing ECO     +0.0056   0           +0.0035   0         0    51 added, 37 resized, 3 Vt   r22_swap_apart.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
@@ -54,3 +55,6 @@ slack check failed on setup alone (hold passed, its figure unread), and
 routing and drc had not reported. r21's top database had its wires rewritten by the ECO's
 extraction: its routing and drc checks fail on thousands of rule
 violations and its lvs on 32 missing wires, so its DRC column reads "-".
+r22's top row is signoff's slack, lvs, routing and electrical checks run
+alone; its DRC column is the routing check's, and the deck's drc was not
+run.

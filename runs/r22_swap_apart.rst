@@ -1,0 +1,75 @@
+r22: the timing ECO with its threshold swaps applied apart
+==========================================================
+
+``make callisto_mlg-eco`` ran alone at commit 071fae2 on the base routed top
+of r19 (kept in the build folder), at 8 threads. Its stage now writes the
+threshold swaps to build/callisto_mlg/eco_swaps.txt and applies them in a
+session of its own (flow/scripts/eco_swap.tcl) to the 6_1_fill.odb written
+before the ECO's extraction, so that no database is written after
+OpenROAD's extraction has rewritten its wires (runs/r21_threshold_swap.rst).
+
+Timing ECO
+----------
+
+The ECO repeated r21 exactly: the same repairs (51 cells added, 37
+resized), 6,467 nets rerouted, five passes of the local route (12,782,
+5,113, 201, 1 and 0 violations; 14.5, 24.6, 8.4, 0.7 and 0 minutes of
+passes, up to 36 GB) and 727,370 um of wire, and the swap chose the same
+three cells::
+
+    [INFO FLW-0892] eco after: setup wns -0.0 ps
+    [INFO FLW-0892] eco after: hold wns 3.5 ps
+    [INFO FLW-0883] vt_swap: 3 cells swapped, 0 backed out, setup wns 5.6 ps (target 5.0 ps), hold wns 3.5 ps
+    [INFO FLW-0878] eco_swap: _154818_ AND5x1_ASAP7_75t_R to AND5x1_ASAP7_75t_L
+    [INFO FLW-0878] eco_swap: _153860_ AND5x2_ASAP7_75t_L to AND5x2_ASAP7_75t_SL
+    [INFO FLW-0878] eco_swap: _154192_ AND5x2_ASAP7_75t_L to AND5x2_ASAP7_75t_SL
+    [INFO FLW-0878] eco_swap: 3 cells swapped
+
+The stage took 68 minutes; the routed netlist's SHA-1 is d2dc1c24, as in
+r21, since the swaps change only masters.
+
+Sign-off, in part
+-----------------
+
+There was not time for signoff's whole run, whose drc takes some 50
+minutes, so the checks that r21 failed or that the swaps touch were run
+alone (``--only lvs,slack,electrical,routing``, 7 threads, 8 minutes)::
+
+    PASS  electrical   13 of 13 items passed, 288 s
+    PASS  slack        36 of 36 items passed, 289 s
+    PASS  lvs          7 of 7 items passed, 310 s
+    PASS  routing      6 of 6 items passed, 486 s
+    figures: wire_length_um=7.2737e+05 period_ns=1 setup_slack_ns=0.005594 hold_slack_ns=0.00351
+    SIGNOFF PARTIAL callisto_mlg (not signed off): 4 passed; not run: lock, design, bench, ...
+
+Setup is +5.594 ps at SS and hold +3.510 ps at FF, the figures of r21;
+lvs and routing pass again, so r21's faults were those of the database
+written after the extraction. drc and the other checks of the whole run
+were not run on r22, and neither was the release run.
+
+Own checks
+----------
+
+``make own-checks TOP_VARIANT=eco`` passed every check, beside the signoff
+run, in 7 minutes::
+
+    PASS  flat_timing      callisto_mlg: setup WNS +5.6 ps (func slow), hold WNS +3.5 ps (func fast), TNS 0.0 / 0.0 ps, across partitions +22.4 / +11.5 ps
+    PASS  clock_insertion  callisto_mlg: worst of both corners, insertion / skew: core_clk 578.7 / 88.0 ps, ctl_clk 346.6 ps, rx_clk 240.4 / 30.3 ps
+    PASS  gray_bus         callisto_mlg: 40 buses, worst spread 46.0 ps (u_lane3/g_lane[1].read, slow), worst launch to synchronizer 146.9 ps (u_lane3/g_lane[1].read, slow)
+    PASS  slvt_share       callisto_mlg: 6,854 of 101,782 cells are SLVT (6.7%, at most 25%) in 6_final.v; with the four partitions 8.1%
+    PASS  utilization      callisto_mlg: 42.5% of the free core (target 0 to 75%) in 6_final.odb
+    PASS  channels         callisto_mlg: 10.2 10.6 10.2 um (at most 12) in 6_final.odb
+
+lane_rx's own checks passed as in r19 (core_clk 151.3 / 12.8 ps, rx_clk
+237.3 / 30.3 ps, SLVT 9.2%, utilization 66.2%). The scan shift passed
+through every chain (11 chains in 8,180 cycles on the top, 2 in 5,168 on
+lane_rx), and the four-state reset simulation of both routed netlists
+passed, with the lanes enabled and gated. The layout picture is
+runs/figures/callisto_mlg_routed_r22.png.
+
+What is left
+------------
+
+signoff's whole run and its release run on r22's database, ``make
+handoff TOP_VARIANT=eco GRAY_RUN=r22`` and the gate workload on it
+were not run in this record; the gate workload on r22's netlists was started beside it.

@@ -2,7 +2,7 @@
 
 Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a 1.0 GHz core clock. It locks, deskews and reorders the twenty MLG PCS lanes that arrive on four 25.78125 Gb/s SerDes lanes, rebuilds the 10GBASE-R and 40GBASE-R streams they carry, and delivers them on ten 66-bit host lanes with credit flow control. Four lane partitions (lane_rx) sit on the south edge of the top (callisto_mlg), which holds the deskew, the stream units, the elastic buffers, the registers and twenty SRAM macros. The specification is doc/plan.rst with doc/interface.rst, and doc/integration.rst has the notes for chip integration.
 
-![callisto_mlg routed, run r19 with the timing ECO](runs/figures/callisto_mlg_routed_r19.png)
+![callisto_mlg routed, run r22 with the timing ECO](runs/figures/callisto_mlg_routed_r22.png)
 
 ## Release 1.0
 
@@ -11,7 +11,7 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 - lane_rx is signed off: `signoff run signoff/lane_rx.toml` and `--release` both give SIGNOFF PASS (r11).
 - callisto_mlg is not signed off. On r12 it misses setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, each in signoff/pending. Every other check passes on r12, run in three parts with the function checks in CI. No whole run in one piece and no `--release` run has been made on the top, and the timing ECO, which is meant to take out the last picoseconds, has not run on it.
 
-The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database. r19 ran the timing ECO on it: every check of the top's whole `signoff` run passes but slack, which misses by 1.092 ps at SS on one deskew control endpoint, and the top's `--release` run gives SIGNOFF FAIL on that alone (29 checks passed). r20 ran `make signoff` in one piece, with the build folder kept, and the ECO's setup margin raised to 10 ps: setup missed by 0.011 ps on the same endpoint. r21 ran it again with a threshold swap after the ECO's route, and signoff's whole run passed slack (setup +5.594 ps, hold +3.510 ps), but failed lvs, routing and drc, since that stage wrote the database after OpenROAD's extraction, which rewrites its wires. The stage now applies the swaps in a session of its own (commit 071fae2); r22 ran it (see Status). The table below gives r19's figures for the top's layout, since r21's layout is faulty. lane_rx gives SIGNOFF PASS whole and with `--release` (r19, and whole again in r20 and r21). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it ran whole on r21 (pin orders equal to the committed ones, Gray-bus figures equal to r19's), whose GDS is the faulty one, so r21's hand-off views are not for use.
+The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database. r19 ran the timing ECO on it: every check of the top's whole `signoff` run passes but slack, which misses by 1.092 ps at SS on one deskew control endpoint, and the top's `--release` run gives SIGNOFF FAIL on that alone (29 checks passed). r20 ran `make signoff` in one piece, with the build folder kept, and the ECO's setup margin raised to 10 ps: setup missed by 0.011 ps on the same endpoint. r21 ran it again with a threshold swap after the ECO's route, and signoff's whole run passed slack (setup +5.594 ps, hold +3.510 ps), but failed lvs, routing and drc, since that stage wrote the database after OpenROAD's extraction, which rewrites its wires. The stage now applies the swaps in a session of its own (commit 071fae2). r22 ran that ECO on the same routed top: signoff's lvs, routing, slack and electrical checks, run alone, pass on it (setup +5.594 ps, hold +3.510 ps; SIGNOFF PARTIAL), and every own check passes, but signoff's whole run, with drc, and its release run have not been made on it. The table below gives r22's figures where it measured them and r19's for the checks that only a whole run makes. lane_rx gives SIGNOFF PASS whole and with `--release` (r19, and whole again in r20 and r21). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it ran whole on r21 (pin orders equal to the committed ones, Gray-bus figures equal to r19's), whose GDS is the faulty one, so r21's hand-off views are not for use.
 
 ## Targets and results
 
@@ -30,17 +30,17 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, signoff again at r14 and r16 |
 | lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again at r14 and r16 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
-| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup -1.092 ps at SS on 1 of 32,165 endpoints (func), hold +3.066 ps at FF (r18's ECO: +0.117 ps and +3.312 ps; before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7; r21, with the threshold swap, +5.594 ps and +3.510 ps on a database whose wires had been rewritten, see above) | r19 ECO, 1d94e6a |
-| callisto_mlg setup and hold, flat across the hierarchy | not negative | -1.1 ps at SS (the same endpoint), +3.1 ps at FF; +17.7 ps and +8.5 ps across partitions; every reset pin passes | r19 ECO, own checks |
+| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +5.594 ps at SS, hold +3.510 ps at FF, signoff's slack check run alone (r19's whole run: -1.092 ps on 1 of 32,165 endpoints and +3.066 ps; r18's: +0.117 ps and +3.312 ps; before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7) | r22 ECO, 071fae2 |
+| callisto_mlg setup and hold, flat across the hierarchy | not negative | +5.6 ps at SS, +3.5 ps at FF; +22.4 ps and +11.5 ps across partitions; every reset pin passes | r22 ECO, own checks |
 | callisto_mlg slew | at most 320 ps | none over (r18: 1 pin, _089784_/Y driving cfg_lane_enable[19] across the die at 0.352 ns, now buffered half-way; r14: 65 pins of one net and that pin) | r19 ECO, signoff |
-| core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.7 ps and 87.4 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r19 ECO, own checks |
-| ctl_clk insertion | at most 420 ps | 347.0 ps | r19 ECO, own checks |
-| rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r19 ECO, own checks |
-| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt) | r19 ECO, own checks |
-| SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r19 own checks |
-| Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r19 own checks |
-| callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass); the ECO's local route 0 after 4 passes, 727,336 um | r14, repeated in r17, r18 and r19; ECO r19 |
-| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean, clean, 1.48% | r19 ECO, signoff |
+| core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.7 ps and 88.0 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r22 ECO, own checks |
+| ctl_clk insertion | at most 420 ps | 346.6 ps | r22 ECO, own checks |
+| rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r22 ECO, own checks |
+| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt, read from r21, the same figures) | r22 ECO, own checks |
+| SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r22 own checks |
+| Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r22 own checks |
+| callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass); the ECO's local route 0 after 5 passes, 727,370 um, and signoff's routing check passes | r14, repeated in r17, r18 and r19; ECO r22 |
+| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean, clean, 1.48% (r22: LVS clean; DRC and IR not run) | r19 ECO, signoff |
 | callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r19 ECO, signoff goals |
 | Cells at synthesis, buffers and ties aside | at most 1.5 times the locked figure, 52,000 for lane_rx and 83,000 for the top | 23,359 lane_rx; 83,534 top (82,001 at r12, before the stream unit change) | r11, signoff size on the flow's synthesis of the top |
 
@@ -85,13 +85,13 @@ Closed:
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
 - the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18 and r21: pin orders in doc/pins/ (the same from r18, r19 and r21) and the Gray-bus report in doc/gray_bus_report.txt, read from r21 with the same figures as r19's; r21's GDS is faulty (below), so its hand-off views are not for use
 - `make signoff` in one piece on a clean tree with the build folder kept (r20, r21), redoing the ECO, signoff and the own checks; the timing views are replaced only where their content differs
-- setup on the routed top by the ECO's threshold swap after its route: +5.594 ps at SS in signoff's whole run on r21 (hold +3.510 ps), on the layout that r21's fault spoilt; r22 repeats it on the corrected stage
+- setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF in signoff's slack check, with lvs, routing and electrical passing and every own check passing; the same figures as r21's whole run, whose database the ECO had written after its extraction
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's included (runs/workload.rst)
 
 Open:
 
-- the top is not signed off. No layout yet passes every check of signoff's whole run: r19's misses setup by 1.092 ps on one endpoint; r21's passes slack, but its ECO stage wrote the database after OpenROAD's extraction, which rewrites the wires, and lvs (32 wires and vias missing from the GDS), routing (10,326 rule violations) and drc fail on it (runs/r21_threshold_swap.rst). The stage is corrected in commit 071fae2. r22, the ECO with the corrected stage on the same routed top, was started at that commit; no signoff result of it is recorded yet.
-- the top's `--release` run, the own checks, the gate workload and `make handoff` on a layout of the corrected stage; release 1.0 stays on its earlier layouts and no later release is marked
+- the top is not signed off. No layout yet passes every check of signoff's whole run: r19's misses setup by 1.092 ps on one endpoint; r21's passes slack, but its ECO stage wrote the database after OpenROAD's extraction, which rewrites the wires, and lvs (32 wires and vias missing from the GDS), routing (10,326 rule violations) and drc fail on it (runs/r21_threshold_swap.rst). The stage is corrected in commit 071fae2, and on r22's database, made with it, lvs, routing, slack and electrical pass, run alone. signoff's whole run (drc, ir and the rest) has not been made on r22, so the top is not signed off (runs/r22_swap_apart.rst).
+- the top's whole and `--release` runs, the gate workload and `make handoff` on r22's database; release 1.0 stays on its earlier layouts and no later release is marked
 - `make signoff` in one piece from an empty build folder (some six hours); r19 ran its steps one at a time from one
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
