@@ -67,9 +67,20 @@ lane_rx), and the four-state reset simulation of both routed netlists
 passed, with the lanes enabled and gated. The layout picture is
 runs/figures/callisto_mlg_routed_r22.png.
 
+Hand-off and the workload
+-------------------------
+
+``make handoff TOP_VARIANT=eco GRAY_RUN=r22`` ran whole at commit 8e6217a,
+in 6 minutes: the pin orders of both levels came out equal to the committed
+ones, and doc/gray_bus_report.txt, read from r22, has r19's figures (46.0
+ps of spread, 146.9 ps of delay, both at SS). ``make gate-workload
+TOP_VARIANT=eco`` passed on r22's routed netlists (top SHA-1 d2dc1c24,
+lane_rx fa0a47b5): 1.5606 G blocks/s, 1,260 to 1,327 blocks checked in
+order on each host lane, no block lost, duplicated or reordered
+(runs/workload.rst).
+
 What is left
 ------------
 
-signoff's whole run and its release run on r22's database, ``make
-handoff TOP_VARIANT=eco GRAY_RUN=r22`` and the gate workload on it
-were not run in this record; the gate workload on r22's netlists was started beside it.
+signoff's whole run and its release run on r22's database were not made:
+drc, ir, gatesim and the other checks of the whole run have not judged it.

@@ -125,6 +125,8 @@ Routed netlists (r18 top after the     1.5606      16,386         PASS     355  
 timing ECO, r18 lane_rx), +100 ppm
 Routed netlists (r19 top after the     1.5606      16,386         PASS     365    18
 timing ECO, r19 lane_rx), +100 ppm
+Routed netlists (r22 top after the     1.5606      16,386         PASS     320    11
+timing ECO, r19 lane_rx), +100 ppm
 =====================================  ==========  =============  =======  =====  ==========
 
 ``signoff run signoff/callisto_mlg.toml --only bench`` passed all twelve runs
@@ -216,4 +218,9 @@ What was not run
   top SHA-1 6f12f5bff1f230076a937e8812acf6b840f83191, lane_rx fa0a47b5) ran
   with the bench of commit 1d94e6a (SHA-1 e3b0ad74) and checked 1,260 to
   1,327 blocks in order per host lane, with one stream start each.
+  The top of r22 after the timing ECO with its threshold swaps (RTL of
+  1afb35c, top SHA-1 d2dc1c24ce518a8d13ec645abf0e932f8be597b4, lane_rx
+  fa0a47b5) ran with the bench of commit 8e6217a (SHA-1 e3b0ad74, the same
+  bench) and checked 1,260 to 1,327 blocks in order per host lane, with one
+  stream start each, beside the own checks and the hand-off.
 - The netlists were simulated at zero delay only, with no timing annotation.

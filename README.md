@@ -11,7 +11,7 @@ Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from 
 - lane_rx is signed off: `signoff run signoff/lane_rx.toml` and `--release` both give SIGNOFF PASS (r11).
 - callisto_mlg is not signed off. On r12 it misses setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, each in signoff/pending. Every other check passes on r12, run in three parts with the function checks in CI. No whole run in one piece and no `--release` run has been made on the top, and the timing ECO, which is meant to take out the last picoseconds, has not run on it.
 
-The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database. r19 ran the timing ECO on it: every check of the top's whole `signoff` run passes but slack, which misses by 1.092 ps at SS on one deskew control endpoint, and the top's `--release` run gives SIGNOFF FAIL on that alone (29 checks passed). r20 ran `make signoff` in one piece, with the build folder kept, and the ECO's setup margin raised to 10 ps: setup missed by 0.011 ps on the same endpoint. r21 ran it again with a threshold swap after the ECO's route, and signoff's whole run passed slack (setup +5.594 ps, hold +3.510 ps), but failed lvs, routing and drc, since that stage wrote the database after OpenROAD's extraction, which rewrites its wires. The stage now applies the swaps in a session of its own (commit 071fae2). r22 ran that ECO on the same routed top: signoff's lvs, routing, slack and electrical checks, run alone, pass on it (setup +5.594 ps, hold +3.510 ps; SIGNOFF PARTIAL), and every own check passes, but signoff's whole run, with drc, and its release run have not been made on it. The table below gives r22's figures where it measured them and r19's for the checks that only a whole run makes. lane_rx gives SIGNOFF PASS whole and with `--release` (r19, and whole again in r20 and r21). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it ran whole on r21 (pin orders equal to the committed ones, Gray-bus figures equal to r19's), whose GDS is the faulty one, so r21's hand-off views are not for use.
+The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database. r19 ran the timing ECO on it: every check of the top's whole `signoff` run passes but slack, which misses by 1.092 ps at SS on one deskew control endpoint, and the top's `--release` run gives SIGNOFF FAIL on that alone (29 checks passed). r20 ran `make signoff` in one piece, with the build folder kept, and the ECO's setup margin raised to 10 ps: setup missed by 0.011 ps on the same endpoint. r21 ran it again with a threshold swap after the ECO's route, and signoff's whole run passed slack (setup +5.594 ps, hold +3.510 ps), but failed lvs, routing and drc, since that stage wrote the database after OpenROAD's extraction, which rewrites its wires. The stage now applies the swaps in a session of its own (commit 071fae2). r22 ran that ECO on the same routed top: signoff's lvs, routing, slack and electrical checks, run alone, pass on it (setup +5.594 ps, hold +3.510 ps; SIGNOFF PARTIAL), and every own check passes, but signoff's whole run, with drc, and its release run have not been made on it. The table below gives r22's figures where it measured them and r19's for the checks that only a whole run makes. lane_rx gives SIGNOFF PASS whole and with `--release` (r19, and whole again in r20 and r21). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it ran whole on r21, whose GDS is the faulty one, and again on r22, whose views replace them (pin orders equal to the committed ones, Gray-bus figures equal to r19's).
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 |---|---|---|---|
 | Deskew throughput, workload run (rx clocks +100 ppm, 600 ns of skew, spacing 512) | at least 1.555 G blocks/s | 1.5606 | CI, bench workload (runs/workload.rst) |
 | Throughput with the SerDes in phase | at least 1.555 G blocks/s | 1.5609 | CI, bench inphase |
-| Blocks lost, duplicated or reordered | none | none in all twelve runs; none at zero delay on the synthesized netlists and on the routed netlists of r09, r12, r14 and r18 after the ECO | CI; runs/workload.rst |
+| Blocks lost, duplicated or reordered | none | none in all twelve runs; none at zero delay on the synthesized netlists and on the routed netlists of r09, r12, r14, and r18, r19 and r22 after the ECO | CI; runs/workload.rst |
 | Line and branch coverage | 90% each | 99.7%, 99.7% | CI |
 | Mutants caught, top | 85%, and 70% in control logic | 28 of 30, 17 of 20 | CI |
 | Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r14 function run, 1afb35c |
@@ -36,7 +36,7 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.7 ps and 88.0 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r22 ECO, own checks |
 | ctl_clk insertion | at most 420 ps | 346.6 ps | r22 ECO, own checks |
 | rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r22 ECO, own checks |
-| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt, read from r21, the same figures) | r22 ECO, own checks |
+| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt, read from r22) | r22 ECO, own checks |
 | SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r22 own checks |
 | Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r22 own checks |
 | callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass); the ECO's local route 0 after 5 passes, 727,370 um, and signoff's routing check passes | r14, repeated in r17, r18 and r19; ECO r22 |
@@ -83,7 +83,7 @@ Closed:
 - the top rebuilt again from the committed files (r18 and r19), the same as r14 through detailed routing, and lane_rx with the same netlist, SIGNOFF PASS whole and with `--release` (r19)
 - the top's slew: the ECO buffers the pin that its repair left (r19), and electrical passes in signoff's whole run
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
-- the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18 and r21: pin orders in doc/pins/ (the same from r18, r19 and r21) and the Gray-bus report in doc/gray_bus_report.txt, read from r21 with the same figures as r19's; r21's GDS is faulty (below), so its hand-off views are not for use
+- the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18, r21 and r22: pin orders in doc/pins/ (the same from r18, r19, r21 and r22) and the Gray-bus report in doc/gray_bus_report.txt, read from r22 with the same figures as r19's; r21's GDS is faulty (below), and r22's views replace its
 - `make signoff` in one piece on a clean tree with the build folder kept (r20, r21), redoing the ECO, signoff and the own checks; the timing views are replaced only where their content differs
 - setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF in signoff's slack check, with lvs, routing and electrical passing and every own check passing; the same figures as r21's whole run, whose database the ECO had written after its extraction
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's included (runs/workload.rst)
@@ -91,7 +91,7 @@ Closed:
 Open:
 
 - the top is not signed off. No layout yet passes every check of signoff's whole run: r19's misses setup by 1.092 ps on one endpoint; r21's passes slack, but its ECO stage wrote the database after OpenROAD's extraction, which rewrites the wires, and lvs (32 wires and vias missing from the GDS), routing (10,326 rule violations) and drc fail on it (runs/r21_threshold_swap.rst). The stage is corrected in commit 071fae2, and on r22's database, made with it, lvs, routing, slack and electrical pass, run alone. signoff's whole run (drc, ir and the rest) has not been made on r22, so the top is not signed off (runs/r22_swap_apart.rst).
-- the top's whole and `--release` runs, the gate workload and `make handoff` on r22's database; release 1.0 stays on its earlier layouts and no later release is marked
+- the top's whole and `--release` runs on r22's database; release 1.0 stays on its earlier layouts and no later release is marked
 - `make signoff` in one piece from an empty build folder (some six hours); r19 ran its steps one at a time from one
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
