@@ -62,7 +62,7 @@ make test
 
 This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO test at depths 6 and 12, the four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants` on the top, lane_rx through placement with its chains stitched and its constraint, supply, floorplan and scan shift checks, the top's synthesis, the reset simulation of both synthesized netlists, and `signoff run --early` on both levels. The function run, whose mutants take most of CI's time, gets all but two of the machine's threads (at least 4), since the flow stream beside it runs mostly one thread; the other signoff runs get half the machine, 4 to 8.
 
-`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18. Since r19 it also buffers any pin that its slew repair leaves over the limit, which took the last slew pin, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r19. After the local route it swaps cells on the worst setup path to a faster threshold of the same cell, whose outline and pins are the same, until setup reaches 5 ps (flow/scripts/vt_swap.tcl), and applies the swaps in a session of its own to the database written before its extraction (flow/scripts/eco_swap.tcl). r19 ran the steps of `make signoff` one at a time from an empty build folder. r20 and r21 ran `make signoff` in one piece on a clean tree with the build folder kept: the flow's stages were up to date by their files' dates, the lane_rx views were written again unchanged (a view is replaced only where its content differs, so the top is not built again), and the ECO, signoff and the own checks ran. In one piece from an empty build folder it would take some six hours, and has not run.
+`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18. Since r19 it also buffers any pin that its slew repair leaves over the limit, which took the last slew pin, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r19 or r22. After the local route it swaps cells on the worst setup path to a faster threshold of the same cell, whose outline and pins are the same, until setup reaches 5 ps (flow/scripts/vt_swap.tcl), and applies the swaps in a session of its own to the database written before its extraction (flow/scripts/eco_swap.tcl). r19 ran the steps of `make signoff` one at a time from an empty build folder. r20 and r21 ran `make signoff` in one piece on a clean tree with the build folder kept: the flow's stages were up to date by their files' dates, the lane_rx views were written again unchanged (a view is replaced only where its content differs, so the top is not built again), and the ECO and both signoff runs ran; each was stopped before the own checks once its fault was known. In one piece from an empty build folder it would take some six hours, and has not run.
 
 `make handoff` writes each level's database, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/, copies the pin orders to doc/pins/ and writes the Gray-bus report to doc/gray_bus_report.txt. `make gate-workload` runs the bench's workload at zero delay on the routed netlists.
 
@@ -84,7 +84,7 @@ Closed:
 - the top's slew: the ECO buffers the pin that its repair left (r19), and electrical passes in signoff's whole run
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
 - the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18, r21 and r22: pin orders in doc/pins/ (the same from r18, r19, r21 and r22) and the Gray-bus report in doc/gray_bus_report.txt, read from r22 with the same figures as r19's; r21's GDS is faulty (below), and r22's views replace its
-- `make signoff` in one piece on a clean tree with the build folder kept (r20, r21), redoing the ECO, signoff and the own checks; the timing views are replaced only where their content differs
+- `make signoff` in one piece on a clean tree with the build folder kept (r20, r21), redoing the ECO and both signoff runs (each stopped before the own checks once its fault was known); the timing views are replaced only where their content differs
 - setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF in signoff's slack check, with lvs, routing and electrical passing and every own check passing; the same figures as r21's whole run, whose database the ECO had written after its extraction
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's included (runs/workload.rst)
 
