@@ -9,16 +9,17 @@ notes cover what the chip must provide and what it receives. The ports and
 their protocols are specified in the interface specification, and the sizes
 and budgets are derived in the plan.
 
-Every measured figure below names the run that made it. r19 is the latest
-build of both levels: ``lane_rx`` with the netlist of r06 and r11, and the
-top after the timing ECO.
+Every measured figure below names the run that made it. The views of
+release 1.1 come from r22: ``lane_rx`` as built in r19 (with the netlist of
+r06 and r11) and the top of r19 after r22's timing ECO. A figure that names
+r22 was measured on these layouts.
 
 Clocks
 ------
 
 ==============  =====  =====  ===============  ====================  ==========================  ================
 Clock           Edge   Layer  Pin centre (um,  Frequency             Relation                    Insertion / skew
-                              r19)                                                               limit
+                              r22)                                                               limit
 ==============  =====  =====  ===============  ====================  ==========================  ================
 ``core_clk``    west   M4     y = 98.172       1.0 GHz from the PLL  reference                   590 / 100 ps
 ``rx_clk0``     south  M5     x = 51.708       322.27 MHz, 100 ppm   asynchronous to all others  500 / 80 ps
@@ -44,16 +45,16 @@ extracted parasitics and the 5% derate, from the project's own clock check
 Level         Clock       Corner  Sinks   Earliest (ps)   Latest (ps)  Spread     Run
                                                                        (ps)
 ============  ==========  ======  ======  ==============  ===========  =========  ===
-callisto_mlg  core_clk    SS      17,423  491.3           578.7        87.4       r19
-callisto_mlg  core_clk    FF      17,423  307.5           380.3        72.8       r19
-callisto_mlg  ctl_clk     SS      97      338.3           347.0        8.7        r19
-callisto_mlg  ctl_clk     FF      97      185.8           193.0        7.2        r19
-callisto_mlg  rx_clk0..3  SS      4,656   209.9           240.4        30.3       r19
-callisto_mlg  rx_clk0..3  FF      4,656   121.1           138.6        17.4       r19
-lane_rx       core_clk    SS      517     138.5           151.3        12.8       r19
-lane_rx       core_clk    FF      517     77.6            88.8         11.1       r19
-lane_rx       rx_clk      SS      4,656   207.0           237.3        30.3       r19
-lane_rx       rx_clk      FF      4,656   119.5           137.0        17.5       r19
+callisto_mlg  core_clk    SS      17,423  490.7           578.7        88.0       r22
+callisto_mlg  core_clk    FF      17,423  306.9           380.1        73.2       r22
+callisto_mlg  ctl_clk     SS      97      337.9           346.6        8.6        r22
+callisto_mlg  ctl_clk     FF      97      185.6           192.7        7.2        r22
+callisto_mlg  rx_clk0..3  SS      4,656   209.9           240.4        30.3       r22
+callisto_mlg  rx_clk0..3  FF      4,656   121.1           138.6        17.4       r22
+lane_rx       core_clk    SS      517     138.5           151.3        12.8       r22
+lane_rx       core_clk    FF      517     77.6            88.8         11.1       r22
+lane_rx       rx_clk      SS      4,656   207.0           237.3        30.3       r22
+lane_rx       rx_clk      FF      4,656   119.5           137.0        17.5       r22
 ============  ==========  ======  ======  ==============  ===========  =========  ===
 
 - The core_clk sinks include the 20 SRAM clock pins and every core_clk flop
@@ -64,9 +65,9 @@ lane_rx       rx_clk      FF      4,656   119.5           137.0        17.5     
   its inner buffers BUFx12f, which brings that gate's 1,219 registers from
   620.9 ps to 577.5 ps at SS (r19, as in r18).
 - Every clock meets its insertion and skew limit at both corners.
-- Port budgets count from the mean arrival at the port registers. In r19
-  the mean core_clk arrival is 496.6 ps at SS and 314.7 ps at FF, and the
-  mean ctl_clk arrival 319.4 ps and 176.8 ps (signoff's figures).
+- Port budgets count from the mean arrival at the port registers. In r22
+  the mean core_clk arrival is 495.9 ps at SS and 314.1 ps at FF, and the
+  mean ctl_clk arrival 319 ps and 176.6 ps (signoff's figures).
 - The top's Liberty views give ``rx_clk<p>`` a clock-tree path of under 1 ps,
   because the rx_clk trees lie inside the partitions. Balance rx_clk on the
   figures above.
@@ -153,7 +154,7 @@ reaches only the first stage of its synchronizers, in the clock entry and in
 each partition, and that path is bounded at 700 ps from the pin at the slow
 corner in functional mode. The constraints give each reset pin an input
 delay of 0 against its clock with no reference pin, so the bound does not
-include the clock tree's insertion. In r19 the worst of them is
+include the clock tree's insertion. In r22 the worst of them is
 ``core_rst_n`` into ``u_lane3``, 324.8 ps of the 700 (375.2 ps of slack at
 SS), timed flat across the hierarchy.
 
@@ -295,17 +296,17 @@ the chains. The scan ports are on the east edge of the top.
 =====================  ==============  ========================  ======  ============  ===
 Scan bit (in and out)  Chain in        Clock                     Flops   ``scan_out``  Run
 =====================  ==============  ========================  ======  ============  ===
-2p (p = 0 to 3)        ``u_lane<p>``   ``rx_clk<p>``             4,656   true          r19
-2p+1 (p = 0 to 3)      ``u_lane<p>``   ``core_clk``              517     inverted      r19
-8                      top             ``core_clk``              7,668   true          r19
-9                      top             ``core_clk``              7,668   true          r19
-10                     top             ctl_clk (``core_clk``)    97      inverted      r19
+2p (p = 0 to 3)        ``u_lane<p>``   ``rx_clk<p>``             4,656   true          r22
+2p+1 (p = 0 to 3)      ``u_lane<p>``   ``core_clk``              517     inverted      r22
+8                      top             ``core_clk``              7,668   true          r22
+9                      top             ``core_clk``              7,668   true          r22
+10                     top             ctl_clk (``core_clk``)    97      inverted      r22
 =====================  ==============  ========================  ======  ============  ===
 
 Every scan flop is an SDFH, which has only QN, so each stage inverts. A
 chain's ``scan_out`` repeats ``scan_in`` after as many shift cycles as the
 chain has flops, inverted when that count is odd. The longest chain takes
-7,668 cycles, 76.7 us at 100 MHz. The shift simulation of r19
+7,668 cycles, 76.7 us at 100 MHz. The shift simulation of r22
 (tests/scan/shift.py on the routed top after the timing ECO, with the routed
 partitions) passed all 11 chains in 8,180 cycles.
 
@@ -364,15 +365,15 @@ out between the levels, since their drops add:
 ============  ========================  =================================  ===
 Level         Share                     Worst drop                         Run
 ============  ========================  =================================  ===
-lane_rx       0.5% (3.5 mV at 0.7 V)    0.12% (0.86 mV) VDD, 0.11% VSS     r19
-callisto_mlg  2.5% (17.5 mV at 0.7 V)   1.48% (10.4 mV) VDD, 1.43% VSS     r19
+lane_rx       0.5% (3.5 mV at 0.7 V)    0.12% (0.86 mV) VDD, 0.11% VSS     r22
+callisto_mlg  2.5% (17.5 mV at 0.7 V)   1.48% (10.4 mV) VDD, 1.43% VSS     r22
 Sum           3%                        1.60% VDD                          \-
 ============  ========================  =================================  ===
 
 These figures come from the sign-off IR check, which feeds each net over its
 block pins on their top layer, so the top was fed along its whole M9 straps.
 The drop with the bump points above alone has not been measured. At the workload's activity
-the block draws 165.3 mW at TT (r19), with the twenty SRAMs at 2 mW each (about
+the block draws 165.3 mW at TT (r22), with the twenty SRAMs at 2 mW each (about
 57 mA at 0.7 V).
 
 Pin orders
@@ -398,8 +399,8 @@ doc/pins/. The file is generated and is not edited by hand.
 ============  =====  ====  =====  ====  =====  ===
 Level         South  West  North  East  Total  Run
 ============  =====  ====  =====  ====  =====  ===
-callisto_mlg  328    110   681    24    1,143  r19
-lane_rx       82     0     382    0     464    r19
+callisto_mlg  328    110   681    24    1,143  r22
+lane_rx       82     0     382    0     464    r22
 ============  =====  ====  =====  ====  =====  ===
 
 Hand-off views
@@ -446,17 +447,12 @@ Liberty views passes through one.
 Status
 ------
 
-``lane_rx`` is routed and signed off (r11, rebuilt with the same netlist in
-r18 and r19, SIGNOFF PASS whole and with ``--release`` in r19), and its
-views are built. The top's figures here are from r19, the timing ECO on
-r14's routed layout (``make handoff TOP_VARIANT=eco``). It is not signed
-off: on r19 hold passes, no pin is over the slew limit, and setup misses by
-1.092 ps at SS on one deskew control endpoint. r21 closed setup with a
-threshold swap after the ECO's route (+5.594 ps), but its database was
-written after OpenROAD's extraction, which rewrote its wires, so its GDS
-fails lvs and drc and its views are not for use. r22 applies the swaps to
-the database written before the extraction: signoff's lvs, routing, slack
-(+5.594 ps, hold +3.510 ps) and electrical checks pass on it, run alone,
-and every own check passes; signoff's whole run and its release run have
-not been made on it. The run records in runs/ give the details. The figures in these notes name their run; those still
-from r11 and r12 have not been taken again.
+Both levels are signed off on the layouts of release 1.1: ``signoff run``
+gives SIGNOFF PASS on ``lane_rx`` (r19's layout, whole in r19 to r21 and
+with ``--release`` in r19 and beside r22's runs) and on the top (r22, whole
+and with ``--release``), and every own check passes on them. The hand-off
+views are those of ``make handoff TOP_VARIANT=eco`` on r22. Earlier views,
+r21's above all, whose GDS lacks wires that its database has, are not for
+use. The run records in runs/ give the details. The figures in these notes
+name their run; the clock gate figure of stream unit 0 is r19's and was not
+read again on r22.

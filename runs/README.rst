@@ -39,7 +39,8 @@ r20  lane_rx       signoff pass        +0.169    0           +0.018     0       
 r20  callisto_mlg  GDS, timing ECO     -0.00001  -0.00001    -          0         0    51 cells added, 37 resized   r20_one_piece.rst
 r21  lane_rx       signoff pass        +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r21_threshold_swap.rst
 r21  callisto_mlg  GDS, ECO, faulty    +0.0056   0           +0.0035   0         -    and 3 cells swapped          r21_threshold_swap.rst
-r22  callisto_mlg  GDS, timing ECO     +0.0056   0           +0.0035   0         0    51 added, 37 resized, 3 Vt   r22_swap_apart.rst
+r22  lane_rx       release pass        +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r22_swap_apart.rst
+r22  callisto_mlg  GDS, release pass  +0.0056   0           +0.0035   0         0    51 added, 37 resized, 3 Vt   r22_swap_apart.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
@@ -55,6 +56,7 @@ slack check failed on setup alone (hold passed, its figure unread), and
 routing and drc had not reported. r21's top database had its wires rewritten by the ECO's
 extraction: its routing and drc checks fail on thousands of rule
 violations and its lvs on 32 missing wires, so its DRC column reads "-".
-r22's top row is signoff's slack, lvs, routing and electrical checks run
-alone; its DRC column is the routing check's, and the deck's drc was not
-run.
+r22's top row is signoff's whole and release runs on the ECO's database
+(SIGNOFF PASS), whose drc ran the deck on the 145 of the die's 722 windows
+that signoff draws; its lane_rx row is the release run on r19's lane_rx
+layout.

@@ -79,8 +79,49 @@ lane_rx fa0a47b5): 1.5606 G blocks/s, 1,260 to 1,327 blocks checked in
 order on each host lane, no block lost, duplicated or reordered
 (runs/workload.rst).
 
-What is left
-------------
+Whole and release runs
+----------------------
 
-signoff's whole run and its release run on r22's database were not made:
-drc, ir, gatesim and the other checks of the whole run have not judged it.
+In the next session, with the database unchanged in the build folder (top
+SHA-1 d2dc1c24 as above), signoff ran whole on it at commit 1edbacc, at 7
+threads with ``--record``, in 42 minutes, beside the lane_rx release run and
+the start of r23::
+
+    PASS  slack        36 of 36 items passed, 376 s
+    PASS  lvs          7 of 7 items passed, 675 s
+    PASS  routing      6 of 6 items passed, 1331 s
+    PASS  ir           2 of 2 items passed, 1531 s
+    PASS  mutants      2 of 2 items passed, 2510 s
+    PASS  drc          3 of 3 items passed, 2530 s
+            note: the deck ran on 145 of the die's 722 windows; --seed draws others
+            note: 87665 markers lie in 20 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=165.31 period_ns=1 setup_slack_ns=0.005594 hold_slack_ns=0.00351 timed_endpoints=65759 ...
+    SIGNOFF PASS callisto_mlg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passed. The static IR drop is 1.48% (10.4 mV) on VDD and
+1.43% on VSS, at most 2.5%, worst at the SRAM of clock_sram_7, as in r19.
+drc found no violation on the 145 windows that it drew, and every wire,
+via and cell of the database is in the GDS. The mean core_clk arrival at
+the port registers is 495.9 ps at SS and 314.1 ps at FF (r19: 496.6 and
+314.7). The figures went to runs/signoff.csv.
+
+lane_rx's release run, on r19's lane_rx layout at the same commit and 3
+threads, passed (21 minutes beside the other runs)::
+
+    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release run followed, at 6 threads beside r23's synthesis and
+placement, in 41 minutes. It judged the same database with the release
+bars and compared the figures with those just recorded::
+
+    PASS  slack        36 of 36 items passed, 388 s
+    PASS  lvs          7 of 7 items passed, 564 s
+    PASS  drc          3 of 3 items passed, 2494 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS callisto_mlg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels are signed off on these layouts, and release 1.1 is marked on
+them (README). signoff's drc, in both runs, ran the deck on the same 145
+windows of 722 that its default draw picks; the other 577 windows were
+not run through the deck by either run.

@@ -4,18 +4,23 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ![callisto_mlg routed, run r22 with the timing ECO](runs/figures/callisto_mlg_routed_r22.png)
 
+## Release 1.1
+
+Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r19 (built from commit 30c70f8, with the netlist of r11) and the top from r22, which is r19's routed top (commit 30c70f8) with the timing ECO of commit 071fae2. The sign-off runs were made at commit 1edbacc and the hand-off views (`make handoff TOP_VARIANT=eco`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt read from r22 (runs/r22_swap_apart.rst). The release is the commit whose message begins "Release 1.1:".
+
+- lane_rx: SIGNOFF PASS whole (r19, and again in r20 and r21) and with `--release` (r19, and again beside r22's whole run): 28 checks passed.
+- callisto_mlg: SIGNOFF PASS on r22, whole (29 checks passed) and with `--release` (30, the recorded figures compared too): setup +5.594 ps at SS, hold +3.510 ps at FF, no pin over the slew limit, lvs clean, drc clean on the 145 of 722 windows that signoff draws, static IR drop 1.48%.
+- Every own check passes on r22: scan shift through all 11 chains, the four-state reset simulation of both routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray buses, SLVT share, utilization and channels.
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layouts are lane_rx from r11 and the top from r12, built from the RTL of commit 6d6919d and the flow and constraints of commit 06bb0e1, and its hand-off views come from those layouts. Release 1.0 is not signed off.
+Release 1.0 is commit 64c0b4f. Its layouts are lane_rx from r11 and the top from r12, built from the RTL of commit 6d6919d and the flow and constraints of commit 06bb0e1. It is not signed off: the top missed setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, and lane_rx alone gave SIGNOFF PASS. Release 1.1 replaces it.
 
-- lane_rx is signed off: `signoff run signoff/lane_rx.toml` and `--release` both give SIGNOFF PASS (r11).
-- callisto_mlg is not signed off. On r12 it misses setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, each in signoff/pending. Every other check passes on r12, run in three parts with the function checks in CI. No whole run in one piece and no `--release` run has been made on the top, and the timing ECO, which is meant to take out the last picoseconds, has not run on it.
-
-The release predates the 40G stream unit change. r14 built the top on that change, and r18 and r19 repeated it to the routed database. r19 ran the timing ECO on it: every check of the top's whole `signoff` run passes but slack, which misses by 1.092 ps at SS on one deskew control endpoint, and the top's `--release` run gives SIGNOFF FAIL on that alone (29 checks passed). r20 ran `make signoff` in one piece, with the build folder kept, and the ECO's setup margin raised to 10 ps: setup missed by 0.011 ps on the same endpoint. r21 ran it again with a threshold swap after the ECO's route, and signoff's whole run passed slack (setup +5.594 ps, hold +3.510 ps), but failed lvs, routing and drc, since that stage wrote the database after OpenROAD's extraction, which rewrites its wires. The stage now applies the swaps in a session of its own (commit 071fae2). r22 ran that ECO on the same routed top: signoff's lvs, routing, slack and electrical checks, run alone, pass on it (setup +5.594 ps, hold +3.510 ps; SIGNOFF PARTIAL), and every own check passes, but signoff's whole run, with drc, and its release run have not been made on it. The table below gives r22's figures where it measured them and r19's for the checks that only a whole run makes. lane_rx gives SIGNOFF PASS whole and with `--release` (r19, and whole again in r20 and r21). No later release is marked, since the top is not signed off. `make handoff TOP_VARIANT=eco` writes the hand-off views from the ECO database; it ran whole on r21, whose GDS is the faulty one, and again on r22, whose views replace them (pin orders equal to the committed ones, Gray-bus figures equal to r19's).
+The runs between the two releases: r14 built the top on the 40G stream unit change, and r18 and r19 repeated it to the routed database. r19 ran the timing ECO on it, and setup missed by 1.092 ps at SS on one deskew control endpoint (the top's `--release` run gave SIGNOFF FAIL on that alone). r20 raised the ECO's setup margin to 10 ps and missed by 0.011 ps on the same endpoint. r21 swapped three cells on that path to a faster threshold after the ECO's route and passed slack, but failed lvs, routing and drc, since the stage wrote the database after OpenROAD's extraction, which rewrites its wires. The stage now applies the swaps in a session of its own (commit 071fae2), and r22 is that ECO on the same routed top.
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1, and r19 rebuilt both levels from commit 30c70f8 (the same again) and ran the ECO of commit 1d94e6a, which buffers the slew that its repair leaves, on the top. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1, r19 rebuilt both levels from commit 30c70f8 (the same again) and ran the ECO of commit 1d94e6a, which buffers the slew that its repair leaves, on the top, and r22 ran the ECO of commit 071fae2, which adds the threshold swaps, on r19's routed top, signed off at commit 1edbacc. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -27,12 +32,12 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r14 function run, 1afb35c |
 | Latency, partition output to host lane | at most 14 core cycles for every block | 10 to 14 on the bench, 40G rows with an inserted idle, eight idles, seven idles ahead of one block or a regenerated marker row included, with no bank write wait in any measured row | bench latency; design review row 17 |
 | Latency at the pins, lanes aligned | 6 rx_clk + 19 core_clk (37.6 ns) | 32.5 ns (40G), 29.5 ns (10G) | bench latency |
-| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, signoff again at r14 and r16 |
-| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again at r14 and r16 |
+| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, rebuilt the same in r13, r16, r18 and r19; signoff again up to r22 |
+| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again up to r22 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
-| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +5.594 ps at SS, hold +3.510 ps at FF, signoff's slack check run alone (r19's whole run: -1.092 ps on 1 of 32,165 endpoints and +3.066 ps; r18's: +0.117 ps and +3.312 ps; before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7) | r22 ECO, 071fae2 |
+| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +5.594 ps at SS, hold +3.510 ps at FF, signoff's whole run and `--release` (r19's whole run: -1.092 ps on 1 of 32,165 endpoints and +3.066 ps; r18's: +0.117 ps and +3.312 ps; before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7) | r22 ECO, 071fae2; signoff at 1edbacc |
 | callisto_mlg setup and hold, flat across the hierarchy | not negative | +5.6 ps at SS, +3.5 ps at FF; +22.4 ps and +11.5 ps across partitions; every reset pin passes | r22 ECO, own checks |
-| callisto_mlg slew | at most 320 ps | none over (r18: 1 pin, _089784_/Y driving cfg_lane_enable[19] across the die at 0.352 ns, now buffered half-way; r14: 65 pins of one net and that pin) | r19 ECO, signoff |
+| callisto_mlg slew | at most 320 ps | none over (r18: 1 pin, _089784_/Y driving cfg_lane_enable[19] across the die at 0.352 ns, now buffered half-way; r14: 65 pins of one net and that pin) | r19 and r22 ECO, signoff |
 | core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.7 ps and 88.0 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r22 ECO, own checks |
 | ctl_clk insertion | at most 420 ps | 346.6 ps | r22 ECO, own checks |
 | rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r22 ECO, own checks |
@@ -40,8 +45,8 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r22 own checks |
 | Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r22 own checks |
 | callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass); the ECO's local route 0 after 5 passes, 727,370 um, and signoff's routing check passes | r14, repeated in r17, r18 and r19; ECO r22 |
-| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean, clean, 1.48% (r22: LVS clean; DRC and IR not run) | r19 ECO, signoff |
-| callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r19 ECO, signoff goals |
+| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean on the 145 of 722 windows that signoff draws, clean, 1.48% VDD and 1.43% VSS | r22 ECO, signoff |
+| callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r22 ECO, signoff goals |
 | Cells at synthesis, buffers and ties aside | at most 1.5 times the locked figure, 52,000 for lane_rx and 83,000 for the top | 23,359 lane_rx; 83,534 top (82,001 at r12, before the stream unit change) | r11, signoff size on the flow's synthesis of the top |
 
 ## Tools
@@ -83,16 +88,16 @@ Closed:
 - the top rebuilt again from the committed files (r18 and r19), the same as r14 through detailed routing, and lane_rx with the same netlist, SIGNOFF PASS whole and with `--release` (r19)
 - the top's slew: the ECO buffers the pin that its repair left (r19), and electrical passes in signoff's whole run
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
-- the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18, r21 and r22: pin orders in doc/pins/ (the same from r18, r19, r21 and r22) and the Gray-bus report in doc/gray_bus_report.txt, read from r22 with the same figures as r19's; r21's GDS is faulty (below), and r22's views replace its
+- the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18, r21 and r22: pin orders in doc/pins/ (the same from r18, r19, r21 and r22) and the Gray-bus report in doc/gray_bus_report.txt, read from r22 with the same figures as r19's; r21's GDS is faulty (runs/r21_threshold_swap.rst), and r22's views replace its
 - `make signoff` in one piece on a clean tree with the build folder kept (r20, r21), redoing the ECO and both signoff runs (each stopped before the own checks once its fault was known); the timing views are replaced only where their content differs
-- setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF in signoff's slack check, with lvs, routing and electrical passing and every own check passing; the same figures as r21's whole run, whose database the ECO had written after its extraction
+- setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF, with every own check passing; r21 had the same figures, but its ECO wrote the database after OpenROAD's extraction, which rewrote its wires, and lvs, routing and drc failed on it (runs/r21_threshold_swap.rst)
+- the top signed off: SIGNOFF PASS on r22, whole (29 checks passed, drc and ir among them) and with `--release`, and lane_rx SIGNOFF PASS with `--release` beside it; release 1.1 is marked on these layouts
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's included (runs/workload.rst)
 
 Open:
 
-- the top is not signed off. No layout yet passes every check of signoff's whole run: r19's misses setup by 1.092 ps on one endpoint; r21's passes slack, but its ECO stage wrote the database after OpenROAD's extraction, which rewrites the wires, and lvs (32 wires and vias missing from the GDS), routing (10,326 rule violations) and drc fail on it (runs/r21_threshold_swap.rst). The stage is corrected in commit 071fae2, and on r22's database, made with it, lvs, routing, slack and electrical pass, run alone. signoff's whole run (drc, ir and the rest) has not been made on r22, so the top is not signed off (runs/r22_swap_apart.rst).
-- the top's whole and `--release` runs on r22's database; release 1.0 stays on its earlier layouts and no later release is marked
-- `make signoff` in one piece from an empty build folder (some six hours); r19 ran its steps one at a time from one
+- `make signoff` in one piece from an empty build folder, in a clean checkout (some six hours), has not completed; r19 ran its steps one at a time from one, and r20 and r21 ran it in one piece with the build folder kept. `make handoff` has likewise run only in a kept build folder.
+- signoff's drc runs the deck on a draw of the die's windows: on r22, 145 of 722, the same in the whole and the release run. The other windows have not been through the deck.
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
