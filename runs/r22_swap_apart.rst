@@ -123,5 +123,12 @@ bars and compared the figures with those just recorded::
 
 Both levels are signed off on these layouts, and release 1.1 is marked on
 them (README). signoff's drc, in both runs, ran the deck on the same 145
-windows of 722 that its default draw picks; the other 577 windows were
-not run through the deck by either run.
+windows of 722 that its default draw picks. A third run, drc alone with
+``--seed 2`` (``--only drc``, 6 threads, 21 minutes), drew another 145
+windows and passed on them too (0 violations, 86,757 markers in the rules
+that stock blocks break, against 87,665 in the first draw, so the draws
+differ). How far the two draws overlap was not read, so at least 145 and
+at most 290 of the 722 windows have been through the deck::
+
+    PASS  drc          3 of 3 items passed, 1253 s
+    SIGNOFF PARTIAL callisto_mlg (not signed off): 1 passed; not run: lock, design, bench, ...

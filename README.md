@@ -6,7 +6,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ## Release 1.1
 
-Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r19 (built from commit 30c70f8, with the netlist of r11) and the top from r22, which is r19's routed top (commit 30c70f8) with the timing ECO of commit 071fae2. The sign-off runs were made at commit 1edbacc and the hand-off views (`make handoff TOP_VARIANT=eco`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt read from r22 (runs/r22_swap_apart.rst). The release is the commit whose message begins "Release 1.1:".
+Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r19 (built from commit 30c70f8, with the netlist of r11) and the top from r22, which is r19's routed top (commit 30c70f8) with the timing ECO of commit 071fae2. The sign-off runs were made at commit 1edbacc and the hand-off views (`make handoff TOP_VARIANT=eco`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt read from r22 (runs/r22_swap_apart.rst). The release is commit dde7ada, whose message begins "Release 1.1:"; CI passed on it.
 
 - lane_rx: SIGNOFF PASS whole (r19, and again in r20 and r21) and with `--release` (r19, and again beside r22's whole run): 28 checks passed.
 - callisto_mlg: SIGNOFF PASS on r22, whole (29 checks passed) and with `--release` (30, the recorded figures compared too): setup +5.594 ps at SS, hold +3.510 ps at FF, no pin over the slew limit, lvs clean, drc clean on the 145 of 722 windows that signoff draws, static IR drop 1.48%.
@@ -97,7 +97,7 @@ Closed:
 Open:
 
 - `make signoff` in one piece from an empty build folder, in a clean checkout (some six hours), has not completed; r19 ran its steps one at a time from one, and r20 and r21 ran it in one piece with the build folder kept. `make handoff` has likewise run only in a kept build folder.
-- signoff's drc runs the deck on a draw of the die's windows: on r22, 145 of 722, the same in the whole and the release run. The other windows have not been through the deck.
+- signoff's drc runs the deck on a draw of the die's windows: on r22, 145 of 722, the same in the whole and the release run, and another draw of 145 with `--seed 2` (drc alone) passed too. Their overlap was not read, so at most 290 of the 722 windows have been through the deck.
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
