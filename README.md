@@ -6,7 +6,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ## Release 1.1
 
-Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r19 (built from commit 30c70f8, with the netlist of r11) and the top from r22, which is r19's routed top (commit 30c70f8) with the timing ECO of commit 071fae2. The sign-off runs were made at commit 1edbacc and the hand-off views (`make handoff TOP_VARIANT=eco`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt read from r22 (runs/r22_swap_apart.rst). The release is commit dde7ada, whose message begins "Release 1.1:"; CI passed on it.
+Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r19 (built from commit 30c70f8, with the netlist of r11) and the top from r22, which is r19's routed top (commit 30c70f8) with the timing ECO of commit 071fae2. The sign-off runs were made at commit 1edbacc and the hand-off views (`make handoff TOP_VARIANT=eco`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt read from r22 (runs/r22_swap_apart.rst). The release is commit dde7ada, whose message begins "Release 1.1:"; `.ci/run` passed on a clean clone of it.
 
 - lane_rx: SIGNOFF PASS whole (r19, and again in r20 and r21) and with `--release` (r19, and again beside r22's whole run): 28 checks passed.
 - callisto_mlg: SIGNOFF PASS on r22, whole (29 checks passed) and with `--release` (30, the recorded figures compared too): setup +5.594 ps at SS, hold +3.510 ps at FF, no pin over the slew limit, lvs clean, drc clean on the 145 of 722 windows that signoff draws, static IR drop 1.48%.
