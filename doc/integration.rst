@@ -451,7 +451,11 @@ Both levels are signed off on the layouts of release 1.1: ``signoff run``
 gives SIGNOFF PASS on ``lane_rx`` (r19's layout, whole in r19 to r21 and
 with ``--release`` in r19 and beside r22's runs) and on the top (r22, whole
 and with ``--release``), and every own check passes on them. The hand-off
-views are those of ``make handoff TOP_VARIANT=eco`` on r22. Earlier views,
+views are those of ``make handoff TOP_VARIANT=eco`` on r22. r23 rebuilt
+both levels from a clean checkout with ``make signoff`` in one piece (SIGNOFF
+PASS at both levels, every own check passing) and wrote the same views with
+``make handoff``, the GDS equal in content and the SPEF but for its date
+line. Earlier views,
 r21's above all, whose GDS lacks wires that its database has, are not for
 use. The run records in runs/ give the details. The figures in these notes
 name their run; the clock gate figure of stream unit 0 is r19's and was not

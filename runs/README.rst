@@ -34,13 +34,15 @@ r17  callisto_mlg  GDS, timing ECO     -0.126    -15.418     -0.0008    0       
 r18  lane_rx       timing ECO trial    +0.170    0           +0.0189    0         0    243 cells added (forced)     r18_eco_estimates.rst
 r18  callisto_mlg  GDS, timing ECO     +0.0001   0           +0.0033    0         0    50 cells added, 28 resized   r18_eco_estimates.rst
 r19  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r19_slew_buffer.rst
-r19  callisto_mlg  GDS, timing ECO     -0.0011   -0.0011     +0.0031   0         0    51 cells added, 28 resized   r19_slew_buffer.rst
+r19  callisto_mlg  GDS, timing ECO     -0.0011   -0.0011     +0.0031    0         0    51 cells added, 28 resized   r19_slew_buffer.rst
 r20  lane_rx       signoff pass        +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r20_one_piece.rst
 r20  callisto_mlg  GDS, timing ECO     -0.00001  -0.00001    -          0         0    51 cells added, 37 resized   r20_one_piece.rst
 r21  lane_rx       signoff pass        +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r21_threshold_swap.rst
-r21  callisto_mlg  GDS, ECO, faulty    +0.0056   0           +0.0035   0         -    and 3 cells swapped          r21_threshold_swap.rst
+r21  callisto_mlg  GDS, ECO, faulty    +0.0056   0           +0.0035    0         -    and 3 cells swapped          r21_threshold_swap.rst
 r22  lane_rx       release pass        +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r22_swap_apart.rst
-r22  callisto_mlg  GDS, release pass  +0.0056   0           +0.0035   0         0    51 added, 37 resized, 3 Vt   r22_swap_apart.rst
+r22  callisto_mlg  GDS, release pass   +0.0056   0           +0.0035    0         0    51 added, 37 resized, 3 Vt   r22_swap_apart.rst
+r23  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r23_clean_checkout.rst
+r23  callisto_mlg  GDS, signoff pass   +0.0056   0           +0.0035    0         0    as r22, clean checkout       r23_clean_checkout.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
@@ -60,3 +62,6 @@ r22's top row is signoff's whole and release runs on the ECO's database
 (SIGNOFF PASS), whose drc ran the deck on the 145 of the die's 722 windows
 that signoff draws; its lane_rx row is the release run on r19's lane_rx
 layout.
+
+r23 is ``make signoff`` in one piece from a clean checkout: its rows are
+signoff's whole runs in that target.

@@ -127,6 +127,8 @@ Routed netlists (r19 top after the     1.5606      16,386         PASS     365  
 timing ECO, r19 lane_rx), +100 ppm
 Routed netlists (r22 top after the     1.5606      16,386         PASS     320    11
 timing ECO, r19 lane_rx), +100 ppm
+Routed netlists (r23 top, built from   1.5606      16,386         PASS     347    11
+a clean checkout), +100 ppm
 =====================================  ==========  =============  =======  =====  ==========
 
 ``signoff run signoff/callisto_mlg.toml --only bench`` passed all twelve runs
@@ -223,4 +225,9 @@ What was not run
   fa0a47b5) ran with the bench of commit 8e6217a (SHA-1 e3b0ad74, the same
   bench) and checked 1,260 to 1,327 blocks in order per host lane, with one
   stream start each, beside the own checks and the hand-off.
+  r23 rebuilt both levels from a clean checkout of commit 1edbacc with
+  ``make signoff``, and its netlists have r22's top SHA-1 (d2dc1c24) and
+  r19's lane_rx SHA-1 (fa0a47b5). ``make gate-workload TOP_VARIANT=eco`` in
+  that checkout (bench SHA-1 e3b0ad74) checked 1,260 to 1,327 blocks in order
+  per host lane, with one stream start each, and printed 1.5606.
 - The netlists were simulated at zero delay only, with no timing annotation.
