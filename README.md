@@ -88,7 +88,7 @@ Closed:
 - the top rebuilt again from the committed files (r18 and r19), the same as r14 through detailed routing, and lane_rx with the same netlist, SIGNOFF PASS whole and with `--release` (r19)
 - the top's slew: the ECO buffers the pin that its repair left (r19), and electrical passes in signoff's whole run
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
-- the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18, r21 and r22: pin orders in doc/pins/ (the same from r18, r19, r21 and r22) and the Gray-bus report in doc/gray_bus_report.txt, read from r22 with the same figures as r19's; r21's GDS is faulty (runs/r21_threshold_swap.rst), and r22's views replace its
+- the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18, r21 and r22 and from a clean checkout on r23: pin orders in doc/pins/ (the same from r18, r19, r21, r22 and r23) and the Gray-bus report in doc/gray_bus_report.txt, read from r23 with the same figures as r19's and r22's; r21's GDS is faulty (runs/r21_threshold_swap.rst), and r22's views replace its
 - `make signoff` in one piece on a clean tree with the build folder kept (r20, r21), redoing the ECO and both signoff runs (each stopped before the own checks once its fault was known); the timing views are replaced only where their content differs
 - setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF, with every own check passing; r21 had the same figures, but its ECO wrote the database after OpenROAD's extraction, which rewrote its wires, and lvs, routing and drc failed on it (runs/r21_threshold_swap.rst)
 - the top signed off: SIGNOFF PASS on r22, whole (29 checks passed, drc and ir among them) and with `--release`, and lane_rx SIGNOFF PASS with `--release` beside it; release 1.1 is marked on these layouts
