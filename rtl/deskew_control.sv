@@ -28,7 +28,7 @@ module deskew_control (
   localparam int UNITS = mlg_pkg::HOST_LANES;
   localparam int SU_SETTLE = 15;
   localparam logic [5:0] COUNT_LIMIT = 6'(mlg_pkg::SKEW_LIMIT);
-  localparam logic [5:0] START_AGE_LIMIT = 6'(mlg_pkg::SKEW_LIMIT - 3);
+  localparam logic [5:0] START_AGE_LIMIT = 6'(mlg_pkg::SKEW_LIMIT - 1);
 
   // LOCAL RESET
   logic reset_n_q;
@@ -121,7 +121,9 @@ module deskew_control (
   logic        marker_valid_q [LANES];
   logic [5:0]  marker_address_q [LANES];
   logic [5:0]  marker_age_q [LANES];   // writes since the marker, saturating at 63
-  logic [19:0] marker_ok_q;            // unexpired with room to start, lane locked
+  logic [19:0] marker_ok_q;            // unexpired, lane locked
+  logic [19:0] marker_last_q;          // unexpired at START_AGE_LIMIT, its last age before expiry
+  logic [19:0] start_ok;               // unexpired, and within COUNT_LIMIT if it starts now
   logic [19:0] member_q [UNITS];
   logic [19:0] busy;
   logic [19:0] row_taken;
@@ -149,7 +151,11 @@ module deskew_control (
 
   // STREAM START
   // A logical lane is claimed by the flat lane whose map names it, that holds an unexpired
-  // marker and lock, and that no running stream owns or has just stopped.
+  // marker and lock, and that no running stream owns or has just stopped. A start loads
+  // marker_age_q + 1 + write_grant into unread_q, so a lane whose marker is at
+  // START_AGE_LIMIT can start only in a cycle in which it is not written.
+  assign start_ok = marker_ok_q & ~(marker_last_q & write_grant);
+
   logic [19:0] claim [LANES];
   logic [19:0] claim_ok;
   logic [19:0] stream_lanes [UNITS];
@@ -159,7 +165,7 @@ module deskew_control (
   always_comb begin
     for (int logical = 0; logical < LANES; logical++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        claim[logical][lane] = map_q[lane][5] & (map_q[lane][4:0] == 5'(logical)) & marker_ok_q[lane]
+        claim[logical][lane] = map_q[lane][5] & (map_q[lane][4:0] == 5'(logical)) & start_ok[lane]
                                & ~busy[lane] & ~stop_lanes_q[lane];
       end
       claim_ok[logical] = claim[logical] != '0;
@@ -306,18 +312,21 @@ module deskew_control (
     end
   end
 
-  // The count loaded at a start is the age plus the marker plus a write in that cycle, and
-  // marker_ok_q is one cycle old, so the age limit keeps that first count below SKEW_LIMIT.
+  // marker_ok_q and marker_last_q are computed from the next state, so in every cycle they
+  // describe marker_valid_q and marker_age_q. A marker expires once its lane has written
+  // SKEW_LIMIT further blocks.
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset_n_q) begin
         marker_valid_q[lane] <= 1'b0;
         marker_age_q[lane] <= 6'd63;
         marker_ok_q[lane] <= 1'b0;
+        marker_last_q[lane] <= 1'b0;
       end else begin
         marker_valid_q[lane] <= marker_valid_next[lane];
         marker_age_q[lane] <= marker_age_next[lane];
         marker_ok_q[lane] <= marker_valid_next[lane] & (marker_age_next[lane] <= START_AGE_LIMIT);
+        marker_last_q[lane] <= marker_valid_next[lane] & (marker_age_next[lane] == START_AGE_LIMIT);
       end
     end
   end

@@ -132,4 +132,4 @@ reason = "asynchronous resets into the partitions, each of which ends them on it
 scheme = "other"
 from = ["u_axi_regs.cfg_spacing", "u_axi_regs.cfg_lane_enable"]
 to = ["u_lane*.cfg_spacing", "u_lane*.cfg_lane_enable"]
-reason = "static settings from ctl_clk into the partitions, which synchronize them into rx_clk"
+reason = "settings from ctl_clk into the partitions, which synchronize them into rx_clk: a new spacing is taken only after three equal rx_clk samples of its nine synchronized bits, and each lane enable bit is a level of its own"

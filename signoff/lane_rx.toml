@@ -57,7 +57,7 @@ output_ns = [2.0, 2.0]
 scheme = "synchroniser"
 from = ["cfg_spacing"]
 to = ["g_spacing_sync[*].u_sync.stages_q"]
-reason = "marker spacing setting, static while lanes are enabled, into rx_clk"
+reason = "marker spacing setting into rx_clk: a new value is taken only after three equal rx_clk samples of the nine synchronized bits (the spacing filter)"
 
 [[crossing]]
 scheme = "synchroniser"

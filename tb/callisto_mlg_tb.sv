@@ -2703,12 +2703,19 @@ module callisto_mlg_tb;
     bench.spacing_blocks = 256;
     bench.shuffle_lanes();
     bench.random_skews(1000);
+    // Logical lanes 2 and 3 in partitions 1 and 2, lane 2 leading by 61 blocks, the most
+    // that a stream may span: it starts within five marker periods and runs.
+    bench.place(2, 7);
+    bench.place(3, 13);
+    bench.skew_bits[7] = 0;
+    bench.skew_bits[13] = 61 * 66;
     bench.random_phases();
     start_watchdog(50000.0);
     start_bench();
     bring_up(4, 0, 32'hFFFFF);
     wait_started(10'h3FF, 16000.0, "start");
     bench.close_gap(10'h3FF);
+    check_flowing(10'h3FF, 500.0, "start, lanes 61 blocks apart");
 
     // The lane falls 70 blocks behind while its headers are bad.
     f = bench.logical_to_flat[7];

@@ -154,6 +154,24 @@ def test_skew_past_ring_never_starts():
         check_round_trip(transmitter, receiver, unit)
 
 
+@pytest.mark.parametrize("blocks, starts", [(61, True), (62, False)])
+def test_skew_limit_61_blocks(blocks, starts):
+    # A lane 61 blocks ahead holds its marker and 61 blocks, 62 unread entries, when the
+    # lagging lane's marker arrives; 62 blocks ahead its marker has expired.
+    skew_bits = [0] * bits.LANES
+    skew_bits[3] = blocks * 66
+    transmitter, receiver = run_link(rows=1400, skew_bits=skew_bits, lead_rows=80)
+    if starts:
+        assert len(receiver.streams[1].starts) == 1
+        assert not receiver.streams[1].losses
+        check_round_trip(transmitter, receiver, 1)
+    else:
+        assert receiver.streams[1].starts == []
+        assert receiver.host_data(1) == []
+    for unit in (0, 2, 9):
+        check_round_trip(transmitter, receiver, unit)
+
+
 # BIP
 def test_bip_errors_counted_per_lane():
     permutation = [(lane + 7) % bits.LANES for lane in range(bits.LANES)]
