@@ -33,6 +33,10 @@ Each ``rx_clk<p>`` pin sits directly below partition ``u_lane<p>``, whose
 tree it feeds. ctl_clk is divided from ``core_clk`` at the clock entry at the
 west end, and its insertion counts from the ``core_clk`` pin.
 
+``core_clk`` must not stop for longer than the lane FIFO covers (about 100 ns
+at FIFO_DEPTH 8) while a lane is enabled. doc/interface.rst (lane_rx ports)
+gives the outcome of a longer stop.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

@@ -128,7 +128,7 @@ BIP3 bit  Block bit positions
 
 The first marker after marker lock has no previous marker, so its BIP is not
 checked. Every later marker position is checked, and a mismatch is one BIP
-error for that flat lane.
+error for that flat lane. Only BIP3 is compared; ~BIP3 is not checked.
 
 Streams
 -------
@@ -155,8 +155,8 @@ idles and scrambles again with its own output scrambler.
   positions (n mod 4 = 0 to 3), so host lane 4m+i carries the marker of
   40GBASE-R PCS lane i. The row is defined by positions, not by a cycle.
   Each host lane sends its marker in the cycle after its own last block
-  before the row, so the four markers can leave in different cycles, and a
-  host lane can be valid in consecutive cycles. The cadence counts blocks
+  before the row while it holds a credit, so the four markers can leave in
+  different cycles, and a host lane can be valid in consecutive cycles. The cadence counts blocks
   sent, so it stands still while the stream is stopped, and a restart after
   realignment keeps it. A marker row out of cadence would make the host's
   40GBASE-R receiver lose alignment marker lock. A new cadence starts only after a core reset, a mode
@@ -180,9 +180,9 @@ which caused an insertion cause none, even when they are idles and the debt is
 positive. The debt waits for the first idle after them, so a row of eight
 blocks never carries more than one inserted idle.
 
-The first data block after a stream starts or restarts can be corrupted in its
-first 58 payload bits while the descrambler synchronizes. It is still
-delivered.
+The first block, data or control, after a stream starts or restarts can be
+corrupted in its first 58 payload bits while the descrambler synchronizes. It
+is still delivered.
 
 Top ports
 ---------
@@ -206,7 +206,8 @@ divided clock, whose phase leaves on ``ctl_phase``.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz. It must not stop for longer than the lane FIFO
+       covers while a lane is enabled (lane_rx ports)
    * - ``core_rst_n``
      - in
      - 1
@@ -455,6 +456,13 @@ A lane cannot stall its SerDes. A block that arrives while the lane FIFO holds
 order. The FIFO fills only while the core side stands still for longer than
 it covers, for example with core_clk held for over 100 ns at depth 8.
 
+core_clk must not stop for longer than the lane FIFO covers (about 100 ns at
+FIFO_DEPTH 8) while a lane is enabled. After a longer stop a stream can lose
+blocks and deliver rows assembled from different positions of its lanes until
+its next marker row at most, where it stops with ALIGN_LOSS if they still
+disagree. A BIP error whose marker arrives while core_clk is stopped may go
+uncounted. Stops within the limit lose nothing.
+
 With block and marker lock held and a credit available, a block leaves on
 ``lane_valid`` at most 6 rx_clk cycles plus 5 core_clk cycles after the rx_clk
 edge that samples the last bit of that block on ``rx_data``.
@@ -471,14 +479,17 @@ The lock rules that decide when a lane carries traffic are these:
   block at a marker position is flagged as a marker even if corrupted. Four
   consecutive marker positions without a valid marker of the locked lane
   number lose marker lock. Losing block lock loses marker lock.
+- A lane that slips by whole blocks keeps marker lock until the fourth missed
+  marker, and until then its streams carry rows misaligned by the slip.
 
 Registers
 ---------
 
 The registers sit on ctl_clk behind a 32-bit AXI4-Lite slave with a 12-bit
 address. Offsets are byte addresses. Reset values under axi_aresetn apply to
-RW fields. Status fields are core_clk state, which a core reset clears and
-axi_aresetn leaves alone. Unlisted bits read 0.
+RW fields. Status fields are core_clk state, which axi_aresetn leaves alone.
+A core reset clears the other status fields. BLOCK_LOCK and MARKER_LOCK stay
+live. Unlisted bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -567,16 +578,17 @@ Field rules:
 
 - ``axi_wstrb`` applies to RW fields. A partial write merges the enabled bytes
   with the stored value first.
-- MARKER_SPACING stores a written value below 4 as 4 and above 256 as 256,
-  after the merge. S = 64 times the stored value.
+- MARKER_SPACING takes bits [8:0] of the merged value, then stores a value
+  below 4 as 4 and above 256 as 256. S = 64 times the stored value.
 - STREAM_ALIGNED bit s is high while stream unit s runs a stream. With octet m
   in 40G mode, bit 4m shows the 40G stream and bits 4m+1 to 4m+3 read 0.
 - ALIGN_LOSS bit s is set when a running stream of unit s stops for one of
-  these causes: a lane's skew beyond 62 blocks or a ring overrun, marker
+  these causes: a lane's skew beyond 61 blocks or a ring overrun, marker
   flags that disagree within one row, or the loss of marker lock on one of its
   lanes. A CONTROL change stops an octet's streams without setting it.
-- BUFFER_ERROR bit h is set when a block for host lane h is dropped because its
-  elastic buffer and its write queue are full.
+- BUFFER_ERROR: a host lane holds at most 128 blocks, queued and stored
+  together. A block for a lane that holds 128, or whose write queue is full,
+  is dropped and sets BUFFER_ERROR bit h.
 - Writing 1 to an ALIGN_LOSS or BUFFER_ERROR bit clears it. The clear takes
   ``axi_wstrb`` into account. A set in the cycle of the clear leaves the bit
   set.
@@ -595,13 +607,16 @@ The slave follows AXI4-Lite with at most one write and one read in flight.
 
 - A write is accepted when ``axi_awvalid`` and ``axi_wvalid`` are both high and
   no write response is pending. The slave then raises ``axi_awready`` and
-  ``axi_wready`` together for one cycle, one ctl_clk cycle after it first
-  sees both valids. Address and data are always taken together.
+  ``axi_wready`` together for one cycle, on the ctl_clk edge that first
+  samples both valids high, so the transfer completes on the next edge, the
+  second after the valids were launched. Address and data are always taken
+  together.
 - ``axi_bvalid`` rises on the edge that accepts the write and holds until
   ``axi_bready``.
 - A read is accepted in the same way on ``axi_arvalid`` alone, with
-  ``axi_arready`` high for one cycle, one ctl_clk cycle after the slave first
-  sees ``axi_arvalid`` with no read response pending.
+  ``axi_arready`` high for one cycle, raised on the ctl_clk edge that first
+  samples ``axi_arvalid`` high with no read response pending, so the transfer
+  completes on the next edge.
   ``axi_rvalid`` rises on the accepting edge and holds until ``axi_rready``.
 - All ready and valid outputs are low while the ctl_clk domain is in reset.
 - At power-up ``core_rst_n`` and ``axi_aresetn`` must be asserted together for
@@ -616,8 +631,10 @@ edges at which it samples ``ctl_phase`` low are the rising edges of ctl_clk.
 It launches AXI inputs on those edges and samples AXI outputs on them.
 
 A configuration write takes effect in the core_clk domain on the edge that
-accepts it. A clear of ALIGN_LOSS, BUFFER_ERROR or BIP_ERRORS crosses as a
-toggle and acts exactly once, within two core cycles of acceptance, so a read
+accepts it. After a CONTROL or HOST_ENABLE write, a host lane can still send
+one block under the old setting, launched on the first core_clk edge after
+the accepting edge. A clear of ALIGN_LOSS, BUFFER_ERROR or BIP_ERRORS crosses
+as a toggle and acts exactly once, within two core cycles of acceptance, so a read
 issued after the write response returns the cleared value unless a new event
 has set it again.
 
@@ -677,13 +694,18 @@ RW fields can be written at any time. The outcome of each change is:
        clock gate closed, and in 10G mode so is stream unit h, which stops its
        stream without ALIGN_LOSS. Blocks for the lane are dropped without
        BUFFER_ERROR. A 40G stream keeps running while any host lane of its
-       octet is enabled.
+       octet is enabled. The lane's credit count is kept, and credit pulses
+       still count.
    * - HOST_ENABLE bit h set
      - The unit and read side leave reset once their gate has been open for
-       4 core cycles, and a 10G stream restarts on fresh markers.
+       4 core cycles. A 10G stream restarts on a marker row recorded after it
+       stopped, and so does a 40G octet whose four bits were all clear, with
+       its new cadence.
 
 After any stop, the blocks between the stop and the restart are not delivered.
-No block is ever delivered twice or out of stream order.
+With core_clk within the limit given under lane_rx ports and a line that slips
+by no whole block (lock rules), no block is ever delivered twice or out of
+stream order.
 
 Resets against traffic
 ----------------------
@@ -772,8 +794,8 @@ Where requests meet
        and 4m+1, or 4m+2 and 4m+3)
      - The pair's memory takes one access a cycle. Each host lane has a
        3-entry write queue, and queued writes win over reads. Both blocks are
-       kept in order. A block is dropped, with BUFFER_ERROR, only when its
-       lane's queue is full and no room is left.
+       kept in order. A block is dropped only as the BUFFER_ERROR field rule
+       says.
    * - A new block for a host lane while older blocks are queued, stored or
        being read
      - The block goes straight to the host register (write-through) only when
@@ -781,8 +803,8 @@ Where requests meet
        an unspent credit. Otherwise it is queued behind the older blocks, so
        no block overtakes another.
    * - A full elastic buffer
-     - The incoming block is dropped and BUFFER_ERROR is set.
-   * - A lane skewed beyond 62 blocks from the others of its stream
+     - The incoming block is dropped and BUFFER_ERROR is set (field rules).
+   * - A lane skewed beyond 61 blocks (781 ns) from the others of its stream
      - The stream stops with ALIGN_LOSS and retries on the next markers. Other
        streams are unaffected.
    * - A leading lane relocks after its rx reset while a lagging lane of the

@@ -69,8 +69,10 @@ The top (``callisto_mlg``) works on core_clk:
 5. Stream units, one per host lane. Each removes MLG markers, descrambles,
    inserts idles by count and scrambles again. Units 0 and 4 also carry a 40G
    stream at two blocks a cycle and regenerate its 40GBASE-R markers.
-6. Elastic buffers. Pair e holds 128 blocks for each of host lanes 2e and
-   2e+1, with a 3-entry write queue per host lane and a write-through path.
+6. Elastic buffers. Pair e serves host lanes 2e and 2e+1, with a 3-entry
+   write queue per host lane and a write-through path. A host lane holds at
+   most 128 blocks, queued and stored together (doc/interface.rst, Registers,
+   BUFFER_ERROR).
 7. Host output. A host lane sends only while it holds a credit.
 8. Registers. An AXI4-Lite slave on ctl_clk.
 
@@ -167,8 +169,10 @@ write-through never enters the memory.
 
 The deskew address is {lane in bank, ring address[5:0]} and the elastic
 address is {host lane bit, pointer[6:0]}. A ring of 64 blocks spans 819 ns.
-Two entries are kept for the pipeline, so the skew limit is 62 blocks, or
-794 ns, which meets the requirement of about 800 ns.
+Two entries are kept for the pipeline, so a lane holds at most 62 unread
+entries. A lane 61 blocks ahead of the others of its stream holds its marker
+and 61 blocks when their marker arrives, so the skew limit is 61 blocks, or
+781 ns, which meets the requirement of about 800 ns.
 
 Clocks
 ------
