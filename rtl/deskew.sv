@@ -129,6 +129,7 @@ module deskew (
     .cfg_host_enable (cfg_host_enable),
     .write_grant     (write_grant),
     .write_marker    (write_marker),
+    .staged_next     (next_valid),
     .map_update      (map_update),
     .map_lane        (map_lane),
     .map_logical     (map_logical),

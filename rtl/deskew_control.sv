@@ -7,6 +7,7 @@ module deskew_control (
   input  logic [9:0]    cfg_host_enable,
   input  logic [19:0]   write_grant,     // flat lane written this cycle
   input  logic [19:0]   write_marker,    // that write is a marker
+  input  logic [19:0]   staged_next,     // flat lane holds a staged block in the next cycle
   input  logic [4:0]    map_update,      // per bank
   input  logic [9:0]    map_lane,        // per bank, lane within the bank
   input  logic [29:0]   map_logical,     // per bank, {valid, logical lane}
@@ -121,9 +122,7 @@ module deskew_control (
   logic        marker_valid_q [LANES];
   logic [5:0]  marker_address_q [LANES];
   logic [5:0]  marker_age_q [LANES];   // writes since the marker, saturating at 63
-  logic [19:0] marker_ok_q;            // unexpired, lane locked
-  logic [19:0] marker_last_q;          // unexpired at START_AGE_LIMIT, its last age before expiry
-  logic [19:0] start_ok;               // unexpired, and within COUNT_LIMIT if it starts now
+  logic [19:0] marker_ok_q;            // unexpired with room to start, lane locked
   logic [19:0] member_q [UNITS];
   logic [19:0] busy;
   logic [19:0] row_taken;
@@ -151,11 +150,7 @@ module deskew_control (
 
   // STREAM START
   // A logical lane is claimed by the flat lane whose map names it, that holds an unexpired
-  // marker and lock, and that no running stream owns or has just stopped. A start loads
-  // marker_age_q + 1 + write_grant into unread_q, so a lane whose marker is at
-  // START_AGE_LIMIT can start only in a cycle in which it is not written.
-  assign start_ok = marker_ok_q & ~(marker_last_q & write_grant);
-
+  // marker and lock, and that no running stream owns or has just stopped.
   logic [19:0] claim [LANES];
   logic [19:0] claim_ok;
   logic [19:0] stream_lanes [UNITS];
@@ -165,7 +160,7 @@ module deskew_control (
   always_comb begin
     for (int logical = 0; logical < LANES; logical++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        claim[logical][lane] = map_q[lane][5] & (map_q[lane][4:0] == 5'(logical)) & start_ok[lane]
+        claim[logical][lane] = map_q[lane][5] & (map_q[lane][4:0] == 5'(logical)) & marker_ok_q[lane]
                                & ~busy[lane] & ~stop_lanes_q[lane];
       end
       claim_ok[logical] = claim[logical] != '0;
@@ -312,21 +307,23 @@ module deskew_control (
     end
   end
 
-  // marker_ok_q and marker_last_q are computed from the next state, so in every cycle they
-  // describe marker_valid_q and marker_age_q. A marker expires once its lane has written
-  // SKEW_LIMIT further blocks.
+  // marker_ok_q is computed from the next state, so in every cycle it describes
+  // marker_valid_q and marker_age_q. A marker expires once its lane has written SKEW_LIMIT
+  // further blocks. A start loads marker_age_q + 1 + write_grant into unread_q, which must
+  // stay within COUNT_LIMIT, so a marker at START_AGE_LIMIT allows a start only in a cycle
+  // in which its lane holds no staged block and so cannot be written.
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset_n_q) begin
         marker_valid_q[lane] <= 1'b0;
         marker_age_q[lane] <= 6'd63;
         marker_ok_q[lane] <= 1'b0;
-        marker_last_q[lane] <= 1'b0;
       end else begin
         marker_valid_q[lane] <= marker_valid_next[lane];
         marker_age_q[lane] <= marker_age_next[lane];
-        marker_ok_q[lane] <= marker_valid_next[lane] & (marker_age_next[lane] <= START_AGE_LIMIT);
-        marker_last_q[lane] <= marker_valid_next[lane] & (marker_age_next[lane] == START_AGE_LIMIT);
+        marker_ok_q[lane] <= marker_valid_next[lane]
+                             & ((marker_age_next[lane] < START_AGE_LIMIT)
+                                | ((marker_age_next[lane] == START_AGE_LIMIT) & ~staged_next[lane]));
       end
     end
   end
