@@ -298,8 +298,9 @@ own-checks:
 
 signoff: implement
 	$(MAKE) callisto_mlg-eco
+	$(MAKE) callisto_mlg-eco2
 	status=0; \
 	signoff run signoff/lane_rx.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/lane_rx || status=1; \
-	signoff run signoff/callisto_mlg.toml -D variant=eco -j $(NUM_CORES) --out $(SIGNOFF_OUT)/callisto_mlg || status=1; \
-	$(MAKE) own-checks TOP_VARIANT=eco || status=1; \
+	signoff run signoff/callisto_mlg.toml -D variant=eco2 -j $(NUM_CORES) --out $(SIGNOFF_OUT)/callisto_mlg || status=1; \
+	$(MAKE) own-checks TOP_VARIANT=eco2 || status=1; \
 	exit $$status

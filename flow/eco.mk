@@ -20,3 +20,18 @@ lane_rx-eco callisto_mlg-eco: %-eco:
 	  $(call orfs,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_SWAP_SCRIPT) RUN_LOG_NAME_STEM=eco_swap
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+
+# SECOND ROUND
+# The same stage on the first round's database (ECO_FROM=eco), written as
+# the eco2 variant, for what the first round's local route left. On r25 that
+# was hold on 9 scan inputs, fed from stream unit 0, whose clock gate the
+# first round made faster.
+.PHONY: lane_rx-eco2 callisto_mlg-eco2
+lane_rx-eco2 callisto_mlg-eco2: %-eco2:
+	rm -f build/$*/eco2_swaps.txt
+	ECO_FROM=eco ECO_SWAP_FILE=$(CURDIR)/build/$*/eco2_swaps.txt \
+	  $(call orfs,$*) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco
+	ECO_SWAP_FILE=$(CURDIR)/build/$*/eco2_swaps.txt \
+	  $(call orfs,$*) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(ECO_SWAP_SCRIPT) RUN_LOG_NAME_STEM=eco_swap
+	$(call orfs,$*) FLOW_VARIANT=eco2 do-6_report do-gds
+	cp build/$*/results/asap7/$*/eco2/6_1_fill.sdc build/$*/results/asap7/$*/eco2/6_final.sdc

@@ -544,7 +544,7 @@ def main():
     parser.add_argument("--reuse", type=Path, help="judge the sessions already in this folder (an earlier OUT)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--run", help="name of the run that made the database, for the Gray-bus report")
-    parser.add_argument("--variant", choices=["base", "eco"], default="base",
+    parser.add_argument("--variant", choices=["base", "eco", "eco2"], default="base",
                         help="the top's flow variant: the flow's layout or the timing ECO's")
     parser.add_argument("--netlist", help="netlist for slvt_share")
     parser.add_argument("--odb", help="database or DEF for utilization and channels")

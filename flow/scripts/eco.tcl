@@ -1,8 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # INPUTS
-# The round starts from the base variant's routed database and its extraction.
-set base_dir [file join [file dirname $::env(RESULTS_DIR)] base]
+# The round starts from the routed database and extraction of the variant
+# that ECO_FROM names: the flow's (base) for the first round, the first
+# round's (eco) for the second.
+set from_variant base
+if { [info exists ::env(ECO_FROM)] && $::env(ECO_FROM) != "" } {
+  set from_variant $::env(ECO_FROM)
+}
+set base_dir [file join [file dirname $::env(RESULTS_DIR)] $from_variant]
 foreach input [list $base_dir/6_final.odb $base_dir/6_final.spef $::env(BLOCK_SDC)] {
   if { ![file readable $input] } {
     utl::error FLW 891 "eco: $input is missing"
