@@ -464,3 +464,7 @@ r21's above all, whose GDS lacks wires that its database has, are not for
 use. The run records in runs/ give the details. The figures in these notes
 name their run; the clock gate figure of stream unit 0 is r19's and was not
 read again on r22.
+
+Release 1.1's RTL does not start a stream whose lanes are 60 or 61 blocks
+apart. The mended RTL is laid out as r25, whose top is not yet signed off
+(README).

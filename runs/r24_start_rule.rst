@@ -1,0 +1,123 @@
+r24 and r25: the top on the mended deskew start rule
+=====================================================
+
+The deskew start rule was mended so that a stream whose lanes are up to 61
+blocks apart starts (commits 1434d4c and 4bada88). The top was laid out again
+from the RTL, and lane_rx, whose RTL did not change, was rebuilt beside it
+on a new machine with an empty build folder. Each level ran at its fixed
+thread count (4 for lane_rx, 8 for the top).
+
+lane_rx
+-------
+
+lane_rx came out as in r11 to r23: the routed netlist has the same SHA-1
+(fa0a47b5) and detailed routing ended at 106,397 um with 0 violations. Its
+views were written from the routed database (``make VIEW_SOURCE=6_final
+lane_rx-views``) before the top's synthesis. The build took 50 minutes.
+
+signoff's whole run on it, with the changed crossing reason of
+``cfg_spacing``::
+
+    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    figures: ... setup_slack_ns=0.16927 hold_slack_ns=0.017744 timed_endpoints=21418 ...
+
+Its own checks passed with r22's figures (core_clk 151.3 / 12.8 ps, rx_clk
+237.3 / 30.3 ps, SLVT 9.2%, utilization 66.2%).
+
+r24: the first start rule, stopped
+----------------------------------
+
+r24 built the top from commit 1434d4c, where a lane whose marker is at age
+61 is refused a start in a cycle in which its bank's write grant is high.
+Placement on ideal clocks missed setup::
+
+    core_clk   max   slow  WNS    -16.6 ps  TNS      -52.1 ps  failing 7 of 32303
+    core_clk   min   fast  WNS    -19.0 ps  TNS    -2195.2 ps  failing 206 of 32297
+
+All seven failing endpoints were ``unread_q`` flops of the deskew control,
+on paths from a bank's write grant flop
+(``u_deskew.g_bank[4].u_bank.grant[1]``) through the new term of the start
+decision, where r14's placement had +4.8 ps on the same logic starting at
+``marker_ok_q``. The tree step added 20 leaf sinks (7,487), the new flops.
+The global routes gave::
+
+    [INFO GRT-0018] Total wirelength: 891727 um
+    [INFO FLW-0846] post_grt: before repair, setup -84.6 ps, hold -7.6 ps
+    [INFO FLW-0847] post_grt: after repair, setup -0.2 ps, hold 8.6 ps
+
+against r14's -64.3 ps before and +4.6 ps after. Commit 4bada88 moved the
+check into the flop of ``marker_ok_q``, from the lane's staged block of the
+next cycle, and its placement (r25, below) gave +22.5 ps, so r24 was
+stopped in detailed routing.
+
+r25: the top from commit 4bada88
+--------------------------------
+
+Placement on ideal clocks::
+
+    core_clk   max   slow  WNS     22.5 ps  TNS        0.0 ps  failing 0 of 32263
+    core_clk   min   fast  WNS    -19.0 ps  TNS    -1971.1 ps  failing 213 of 32257
+
+The worst setup path at placement now runs from the reader's ``row_start``
+into ``stop_lanes_q`` of the deskew control. The tree step found r19's 7,467
+leaf sinks::
+
+    [INFO FLW-0834] clock_tree: 8 taps, 20 clock gates (18 through a feed buffer), 4 partition pins, 7467 leaf sinks, 29 nets for the tree builder
+
+The global routes, their repair and detailed routing::
+
+    [INFO RSZ-0032] Inserted 3537 hold buffers.
+    [INFO GRT-0018] Total wirelength: 899202 um
+    [INFO FLW-0846] post_grt: before repair, setup -62.8 ps, hold -16.8 ps
+    [INFO FLW-0847] post_grt: after repair, setup -29.6 ps, hold 7.9 ps
+    Total wire length = 724124 um.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The setup repair on the global routes reached its 15 ps margin on its own
+estimates (348 endpoints repaired, 38 buffers added, 93 cells resized, 65
+of them to a faster threshold), but the global routes that followed the
+detailed placement left setup at -29.6 ps, where r14 kept +4.6 ps. The
+paths behind that figure were not read. The tree step took 20 minutes, the
+global routes with their repair 26 and detailed routing 54, at 8 threads,
+up to 33 GB.
+
+Timing ECO, first round
+-----------------------
+
+``make callisto_mlg-eco`` on the routed top::
+
+    [INFO FLW-0892] eco before: setup wns -9.1 ps
+    [INFO FLW-0892] eco before: setup failing endpoints 12
+    [INFO FLW-0892] eco before: hold wns -12.5 ps
+    [INFO FLW-0892] eco before: hold failing endpoints 2
+    [INFO FLW-0890] eco: clock gate u_stream_output.g_unit\[0\].u_gate.u_gate.u_icg, 1219 registers, latest 612.3 ps, with ICGx2_ASAP7_75t_L and 2 of 50 inner buffers BUFx12f_ASAP7_75t_L 583.8 ps
+    [INFO FLW-0892] eco repaired: setup wns 10.2 ps
+    [INFO FLW-0892] eco repaired: hold wns 5.1 ps
+    [INFO FLW-0893] eco: 39 cells added
+    [INFO FLW-0893] eco: 15 cells resized
+    [INFO FLW-0893] eco: 1 cells removed
+    [INFO FLW-0894] eco: 6378 nets rerouted
+    [INFO FLW-0892] eco after: setup wns 6.4 ps
+    [INFO FLW-0892] eco after: hold wns -5.2 ps
+    [INFO FLW-0892] eco after: hold tns -29.3 ps
+    [INFO FLW-0892] eco after: hold failing endpoints 9
+    [INFO FLW-0883] vt_swap: 0 cells swapped, 0 backed out, setup wns 6.4 ps (target 5.0 ps), hold wns -5.2 ps
+
+The local route took four passes (13,031, 5,135, 116 and 0 violations) to
+724,400 um, up to 37.8 GB, and the stage 57 minutes. Setup was met with 6.4
+ps, but hold missed by up to 5.2 ps at FF on 9 endpoints, all scan inputs
+(SI) in shift paths from stream unit 0's flops into flops of other clock
+branches, for example::
+
+    Startpoint: u_stream_output.g_unit[0].u_unit.scramble_state_q[8]$_SDFFE_PP0P_
+    Endpoint: u_stream_output.g_lane[2].u_host.host_data[14]$_DFFE_PP_
+                            312.50  312.50   clock network delay (propagated)
+                            357.32  357.32   clock network delay (propagated)
+                                   -5.16   slack (VIOLATED)
+
+The round had made stream unit 0's clock gate faster (612.3 ps to 583.8 ps
+at SS), which brings that unit's launch earlier than its neighbours'
+captures, and its hold repair had seen these paths with 5 ps of margin
+before the local route. A second round of the same stage on the first
+round's database (commit 2efc5d0, ``make callisto_mlg-eco2``) repairs what
+the local route left.

@@ -4,6 +4,13 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ![callisto_mlg routed, run r22 with the timing ECO](runs/figures/callisto_mlg_routed_r22.png)
 
+## Layout r25: the mended deskew start rule
+
+Release 1.1's RTL holds a fault in the deskew start rule: a stream whose lanes are 60 or 61 blocks apart never starts, although the skew limit is 61 blocks (doc/plan.rst, Memories). Commits 1434d4c and 4bada88 mend it, and the bench's skew run now starts a 10G pair whose lanes are 61 blocks apart, which fails on release 1.1's RTL. The top was laid out again from commit 4bada88 (r25, after r24 was stopped on the first form of the mend), with lane_rx rebuilt beside it with r11's netlist (runs/r24_start_rule.rst).
+
+- lane_rx: SIGNOFF PASS whole on this machine's rebuild (28 checks passed), and every own check passes.
+- callisto_mlg: routed with no violation (724,124 um). The first round of the timing ECO met setup with +6.4 ps but left hold at -5.2 ps on 9 scan inputs; the second round (`make callisto_mlg-eco2`, commit 2efc5d0) was running at this commit, and the top's signoff run, own checks and hand-off on its database had not run. Until they pass, the top of r25 is not signed off, and release 1.1's views are the last signed-off ones, with the start rule fault.
+
 ## Release 1.1
 
 Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r19 (built from commit 30c70f8, with the netlist of r11) and the top from r22, which is r19's routed top (commit 30c70f8) with the timing ECO of commit 071fae2. The sign-off runs were made at commit 1edbacc and the hand-off views (`make handoff TOP_VARIANT=eco`) come from the same databases, with the pin orders in doc/pins/ (runs/r22_swap_apart.rst). r23 rebuilt both layouts from a clean checkout of commit 1edbacc with `make signoff` in one piece, with the same netlists and SIGNOFF PASS at both levels, and `make handoff` there wrote the same views; the Gray-bus report in doc/gray_bus_report.txt, read from r22 at the release's commit, is now read from r23, with the same figures (runs/r23_clean_checkout.rst). The release is commit dde7ada, whose message begins "Release 1.1:"; `.ci/run` passed on a clean clone of it.
@@ -20,7 +27,7 @@ The runs between the two releases: r14 built the top on the 40G stream unit chan
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1, r19 rebuilt both levels from commit 30c70f8 (the same again) and ran the ECO of commit 1d94e6a, which buffers the slew that its repair leaves, on the top, r22 ran the ECO of commit 071fae2, which adds the threshold swaps, on r19's routed top, signed off at commit 1edbacc, and r23 ran `make signoff` in one piece from a clean checkout of 1edbacc, with r22's results. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1, r19 rebuilt both levels from commit 30c70f8 (the same again) and ran the ECO of commit 1d94e6a, which buffers the slew that its repair leaves, on the top, r22 ran the ECO of commit 071fae2, which adds the threshold swaps, on r19's routed top, signed off at commit 1edbacc, r23 ran `make signoff` in one piece from a clean checkout of 1edbacc, with r22's results, and r24 and r25 built the top from the mended start rule of 1434d4c and 4bada88 (runs/r24_start_rule.rst). The top's figures below are release 1.1's (r22); r25's are in its record. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -67,7 +74,7 @@ make test
 
 This is what CI runs through `.ci/run`. It runs the model's tests, the lane FIFO test at depths 6 and 12, the four-state reset simulation of the RTL, `signoff run --only lock,design,bench,coverage,mutants` on the top, lane_rx through placement with its chains stitched and its constraint, supply, floorplan and scan shift checks, the top's synthesis, the reset simulation of both synthesized netlists, and `signoff run --early` on both levels. The function run, whose mutants take most of CI's time, gets all but two of the machine's threads (at least 4), since the flow stream beside it runs mostly one thread; the other signoff runs get half the machine, 4 to 8.
 
-`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18. Since r19 it also buffers any pin that its slew repair leaves over the limit, which took the last slew pin, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r19 or r22. After the local route it swaps cells on the worst setup path to a faster threshold of the same cell, whose outline and pins are the same, until setup reaches 5 ps (flow/scripts/vt_swap.tcl), and applies the swaps in a session of its own to the database written before its extraction (flow/scripts/eco_swap.tcl). r19 ran the steps of `make signoff` one at a time from an empty build folder. r20 and r21 ran `make signoff` in one piece on a clean tree with the build folder kept: the flow's stages were up to date by their files' dates, the lane_rx views were written again unchanged (a view is replaced only where its content differs, so the top is not built again), and the ECO and both signoff runs ran; each was stopped before the own checks once its fault was known. r23 ran it in one piece from a clean checkout of commit 1edbacc with an empty build folder, in 4 hours 29 minutes, and it ended with status 0: SIGNOFF PASS on both levels, every own check passing, and the same netlists as r22 (runs/r23_clean_checkout.rst).
+`make signoff` builds both levels from the RTL to GDS, runs the timing ECO on the routed top (`make callisto_mlg-eco`), runs `signoff` whole on lane_rx and on the top's ECO variant, and then the project's own checks (`make own-checks`): scan shift through every chain, the reset simulation of the routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray-bus report, the SLVT share, utilization and channels. It runs outside CI and takes several hours. The ECO stage made the top's setup worse in r17; changed to estimate every net it changes and to repair hold without the ctl_clk allowance, it closed setup and hold in r18. Since r19 it also buffers any pin that its slew repair leaves over the limit, which took the last slew pin, and the top's figures above are from its database (`TOP_VARIANT=eco`) where they name r19 or r22. After the local route it swaps cells on the worst setup path to a faster threshold of the same cell, whose outline and pins are the same, until setup reaches 5 ps (flow/scripts/vt_swap.tcl), and applies the swaps in a session of its own to the database written before its extraction (flow/scripts/eco_swap.tcl). r19 ran the steps of `make signoff` one at a time from an empty build folder. r20 and r21 ran `make signoff` in one piece on a clean tree with the build folder kept: the flow's stages were up to date by their files' dates, the lane_rx views were written again unchanged (a view is replaced only where its content differs, so the top is not built again), and the ECO and both signoff runs ran; each was stopped before the own checks once its fault was known. r23 ran it in one piece from a clean checkout of commit 1edbacc with an empty build folder, in 4 hours 29 minutes, and it ended with status 0: SIGNOFF PASS on both levels, every own check passing, and the same netlists as r22 (runs/r23_clean_checkout.rst). Since commit 2efc5d0 it runs a second round of the ECO stage on the first round's database (`make callisto_mlg-eco2`, the eco2 variant), for what the first round's local route leaves, and signs off and checks that variant (`TOP_VARIANT=eco2`).
 
 `make handoff` writes each level's database, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes and pin order to build/handoff/, copies the pin orders to doc/pins/ and writes the Gray-bus report to doc/gray_bus_report.txt. `make gate-workload` runs the bench's workload at zero delay on the routed netlists.
 
@@ -93,9 +100,12 @@ Closed:
 - setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF, with every own check passing; r21 had the same figures, but its ECO wrote the database after OpenROAD's extraction, which rewrote its wires, and lvs, routing and drc failed on it (runs/r21_threshold_swap.rst)
 - the top signed off: SIGNOFF PASS on r22, whole (29 checks passed, drc and ir among them) and with `--release`, and lane_rx SIGNOFF PASS with `--release` beside it; release 1.1 is marked on these layouts
 - `make signoff` in one piece from a clean checkout with an empty build folder (r23, commit 1edbacc): both levels rebuilt with r22's netlists, SIGNOFF PASS on both and every own check passing, and `make handoff` and `make gate-workload` passing in the same checkout, with views equal to r22's (the GDS in content, the SPEF but for its date line, lane_rx's database not traced)
+- the deskew start rule: a stream whose lanes are up to 61 blocks apart starts and runs (commits 1434d4c and 4bada88; bench skew, which fails on the earlier RTL, and the model's tests at 61 and 62 blocks)
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's and r23's included (runs/workload.rst)
 
 Open:
+
+- the top of r25, on the mended start rule: the second ECO round, then `signoff` whole, the own checks and the hand-off on its database (above).
 
 - signoff's drc runs the deck on a draw of the die's windows: on r22, 145 of 722, the same in the whole and the release run, and another draw of 145 with `--seed 2` (drc alone) passed too. Their overlap was not read, so at most 290 of the 722 windows have been through the deck.
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
