@@ -65,6 +65,13 @@ set setup_before [worst_slack -max]
 
 # REPAIR
 remove_fillers
+# A round that starts from an earlier round's database routes every net
+# globally again first: that database's global routes predate the earlier
+# round's changes (r25's second round stopped on RSZ-0074 when a net with a
+# new pin had a global route to 3 of its 4 pins).
+if { $from_variant != "base" } {
+  log_cmd global_route -congestion_iterations 30 -verbose
+}
 log_cmd global_route -start_incremental
 
 # Cells and connections before repair, to find the nets whose pins change.
