@@ -50,7 +50,16 @@ foreach corner $::env(CORNERS) {
 if { ![grt::have_routes] } {
   utl::error FLW 891 "eco: the routed database holds no global routes to estimate changed nets from"
 }
-est::set_parasitics_src detailed_routing
+# A round that starts from an earlier round's database estimates changed nets
+# from placement instead: the global routes that database holds predate the
+# earlier round's changes, and r25's second round stopped on RSZ-0074 (a net
+# with a global route to 3 of its 4 pins, then, after a fresh global_route
+# that routed nothing, one to 1 of 20).
+if { $from_variant == "base" } {
+  est::set_parasitics_src detailed_routing
+} else {
+  est::set_parasitics_src placement
+}
 
 proc report_figures { stage } {
   foreach {side check} {max setup min hold} {
@@ -65,13 +74,6 @@ set setup_before [worst_slack -max]
 
 # REPAIR
 remove_fillers
-# A round that starts from an earlier round's database routes every net
-# globally again first: that database's global routes predate the earlier
-# round's changes (r25's second round stopped on RSZ-0074 when a net with a
-# new pin had a global route to 3 of its 4 pins).
-if { $from_variant != "base" } {
-  log_cmd global_route -congestion_iterations 30 -verbose
-}
 log_cmd global_route -start_incremental
 
 # Cells and connections before repair, to find the nets whose pins change.
