@@ -9,17 +9,19 @@ notes cover what the chip must provide and what it receives. The ports and
 their protocols are specified in the interface specification, and the sizes
 and budgets are derived in the plan.
 
-Every measured figure below names the run that made it. The views of
-release 1.1 come from r22: ``lane_rx`` as built in r19 (with the netlist of
-r06 and r11) and the top of r19 after r22's timing ECO. A figure that names
-r22 was measured on these layouts.
+Every measured figure below names the run that made it. The hand-off views
+come from r25: ``lane_rx`` as rebuilt in r24 (with the netlist of r06 and
+r11) and the top of r25 after its two rounds of the timing ECO, laid out on
+the mended deskew start rule. A figure that names r24 or r25 was measured on
+these layouts. Release 1.1's views come from r22, whose RTL does not start a
+stream whose lanes are 60 or 61 blocks apart.
 
 Clocks
 ------
 
 ==============  =====  =====  ===============  ====================  ==========================  ================
 Clock           Edge   Layer  Pin centre (um,  Frequency             Relation                    Insertion / skew
-                              r22)                                                               limit
+                              r25)                                                               limit
 ==============  =====  =====  ===============  ====================  ==========================  ================
 ``core_clk``    west   M4     y = 98.172       1.0 GHz from the PLL  reference                   590 / 100 ps
 ``rx_clk0``     south  M5     x = 51.708       322.27 MHz, 100 ppm   asynchronous to all others  500 / 80 ps
@@ -49,16 +51,16 @@ extracted parasitics and the 5% derate, from the project's own clock check
 Level         Clock       Corner  Sinks   Earliest (ps)   Latest (ps)  Spread     Run
                                                                        (ps)
 ============  ==========  ======  ======  ==============  ===========  =========  ===
-callisto_mlg  core_clk    SS      17,423  490.7           578.7        88.0       r22
-callisto_mlg  core_clk    FF      17,423  306.9           380.1        73.2       r22
-callisto_mlg  ctl_clk     SS      97      337.9           346.6        8.6        r22
-callisto_mlg  ctl_clk     FF      97      185.6           192.7        7.2        r22
-callisto_mlg  rx_clk0..3  SS      4,656   209.9           240.4        30.3       r22
-callisto_mlg  rx_clk0..3  FF      4,656   121.1           138.6        17.4       r22
-lane_rx       core_clk    SS      517     138.5           151.3        12.8       r22
-lane_rx       core_clk    FF      517     77.6            88.8         11.1       r22
-lane_rx       rx_clk      SS      4,656   207.0           237.3        30.3       r22
-lane_rx       rx_clk      FF      4,656   119.5           137.0        17.5       r22
+callisto_mlg  core_clk    SS      17,423  494.7           578.4        83.8       r25
+callisto_mlg  core_clk    FF      17,423  309.0           378.5        69.5       r25
+callisto_mlg  ctl_clk     SS      97      386.3           397.6        11.3       r25
+callisto_mlg  ctl_clk     FF      97      213.6           224.2        10.5       r25
+callisto_mlg  rx_clk0..3  SS      4,656   209.9           240.4        30.3       r25
+callisto_mlg  rx_clk0..3  FF      4,656   121.1           138.6        17.4       r25
+lane_rx       core_clk    SS      517     138.5           151.3        12.8       r24
+lane_rx       core_clk    FF      517     77.6            88.8         11.1       r24
+lane_rx       rx_clk      SS      4,656   207.0           237.3        30.3       r24
+lane_rx       rx_clk      FF      4,656   119.5           137.0        17.5       r24
 ============  ==========  ======  ======  ==============  ===========  =========  ===
 
 - The core_clk sinks include the 20 SRAM clock pins and every core_clk flop
@@ -66,12 +68,12 @@ lane_rx       rx_clk      FF      4,656   119.5           137.0        17.5     
   ctl_clk divider's own clock pin, which is the source of ctl_clk and is
   clocked from the first trunk repeater, at 36.5 ps (SS) and 20.3 ps (FF).
 - The timing ECO gives the clock gate of stream unit 0 a stronger cell and
-  its inner buffers BUFx12f, which brings that gate's 1,219 registers from
-  620.9 ps to 577.5 ps at SS (r19, as in r18).
+  two of its inner buffers BUFx12f, which brings that gate's 1,219 registers
+  from 612.3 ps to 583.8 ps at SS (r25's first round).
 - Every clock meets its insertion and skew limit at both corners.
-- Port budgets count from the mean arrival at the port registers. In r22
-  the mean core_clk arrival is 495.9 ps at SS and 314.1 ps at FF, and the
-  mean ctl_clk arrival 319 ps and 176.6 ps (signoff's figures).
+- Port budgets count from the mean arrival at the port registers. In r25
+  the mean core_clk arrival is 501.4 ps at SS and 319.4 ps at FF, and the
+  mean ctl_clk arrival 366.4 ps and 204.0 ps (signoff's figures).
 - The top's Liberty views give ``rx_clk<p>`` a clock-tree path of under 1 ps,
   because the rx_clk trees lie inside the partitions. Balance rx_clk on the
   figures above.
@@ -158,8 +160,8 @@ reaches only the first stage of its synchronizers, in the clock entry and in
 each partition, and that path is bounded at 700 ps from the pin at the slow
 corner in functional mode. The constraints give each reset pin an input
 delay of 0 against its clock with no reference pin, so the bound does not
-include the clock tree's insertion. In r22 the worst of them is
-``core_rst_n`` into ``u_lane3``, 324.8 ps of the 700 (375.2 ps of slack at
+include the clock tree's insertion. In r25 the worst of them is
+``core_rst_n`` into ``u_lane3``, 352.1 ps of the 700 (347.9 ps of slack at
 SS), timed flat across the hierarchy.
 
 Host lanes
@@ -300,17 +302,17 @@ the chains. The scan ports are on the east edge of the top.
 =====================  ==============  ========================  ======  ============  ===
 Scan bit (in and out)  Chain in        Clock                     Flops   ``scan_out``  Run
 =====================  ==============  ========================  ======  ============  ===
-2p (p = 0 to 3)        ``u_lane<p>``   ``rx_clk<p>``             4,656   true          r22
-2p+1 (p = 0 to 3)      ``u_lane<p>``   ``core_clk``              517     inverted      r22
-8                      top             ``core_clk``              7,668   true          r22
-9                      top             ``core_clk``              7,668   true          r22
-10                     top             ctl_clk (``core_clk``)    97      inverted      r22
+2p (p = 0 to 3)        ``u_lane<p>``   ``rx_clk<p>``             4,656   true          r25
+2p+1 (p = 0 to 3)      ``u_lane<p>``   ``core_clk``              517     inverted      r25
+8                      top             ``core_clk``              7,668   true          r25
+9                      top             ``core_clk``              7,668   true          r25
+10                     top             ctl_clk (``core_clk``)    97      inverted      r25
 =====================  ==============  ========================  ======  ============  ===
 
 Every scan flop is an SDFH, which has only QN, so each stage inverts. A
 chain's ``scan_out`` repeats ``scan_in`` after as many shift cycles as the
 chain has flops, inverted when that count is odd. The longest chain takes
-7,668 cycles, 76.7 us at 100 MHz. The shift simulation of r22
+7,668 cycles, 76.7 us at 100 MHz. The shift simulation of r25
 (tests/scan/shift.py on the routed top after the timing ECO, with the routed
 partitions) passed all 11 chains in 8,180 cycles.
 
@@ -369,15 +371,15 @@ out between the levels, since their drops add:
 ============  ========================  =================================  ===
 Level         Share                     Worst drop                         Run
 ============  ========================  =================================  ===
-lane_rx       0.5% (3.5 mV at 0.7 V)    0.12% (0.86 mV) VDD, 0.11% VSS     r22
-callisto_mlg  2.5% (17.5 mV at 0.7 V)   1.48% (10.4 mV) VDD, 1.43% VSS     r22
-Sum           3%                        1.60% VDD                          \-
+lane_rx       0.5% (3.5 mV at 0.7 V)    0.12% (0.86 mV) VDD, 0.11% VSS     r24
+callisto_mlg  2.5% (17.5 mV at 0.7 V)   1.33% (9.33 mV) VDD, 1.25% VSS     r25
+Sum           3%                        1.45% VDD                          \-
 ============  ========================  =================================  ===
 
 These figures come from the sign-off IR check, which feeds each net over its
 block pins on their top layer, so the top was fed along its whole M9 straps.
 The drop with the bump points above alone has not been measured. At the workload's activity
-the block draws 165.3 mW at TT (r22), with the twenty SRAMs at 2 mW each (about
+the block draws 165.6 mW at TT (r25), with the twenty SRAMs at 2 mW each (about
 57 mA at 0.7 V).
 
 Pin orders
@@ -403,8 +405,8 @@ doc/pins/. The file is generated and is not edited by hand.
 ============  =====  ====  =====  ====  =====  ===
 Level         South  West  North  East  Total  Run
 ============  =====  ====  =====  ====  =====  ===
-callisto_mlg  328    110   681    24    1,143  r22
-lane_rx       82     0     382    0     464    r22
+callisto_mlg  328    110   681    24    1,143  r25
+lane_rx       82     0     382    0     464    r24
 ============  =====  ====  =====  ====  =====  ===
 
 Hand-off views
@@ -451,20 +453,14 @@ Liberty views passes through one.
 Status
 ------
 
-Both levels are signed off on the layouts of release 1.1: ``signoff run``
-gives SIGNOFF PASS on ``lane_rx`` (r19's layout, whole in r19 to r21 and
-with ``--release`` in r19 and beside r22's runs) and on the top (r22, whole
-and with ``--release``), and every own check passes on them. The hand-off
-views are those of ``make handoff TOP_VARIANT=eco`` on r22. r23 rebuilt
-both levels from a clean checkout with ``make signoff`` in one piece (SIGNOFF
-PASS at both levels, every own check passing) and wrote the same views with
-``make handoff``, the GDS equal in content and the SPEF but for its date
-line. Earlier views,
-r21's above all, whose GDS lacks wires that its database has, are not for
-use. The run records in runs/ give the details. The figures in these notes
-name their run; the clock gate figure of stream unit 0 is r19's and was not
-read again on r22.
-
-Release 1.1's RTL does not start a stream whose lanes are 60 or 61 blocks
-apart. The mended RTL is laid out as r25, whose top is not yet signed off
-(README).
+Release 1.1 is signed off on its layouts: ``signoff run`` gives SIGNOFF PASS
+on ``lane_rx`` (r19's layout) and on the top (r22), whole and with
+``--release``. Its RTL does not start a stream whose lanes are 60 or 61
+blocks apart. The mended RTL is laid out as r25, with ``lane_rx`` rebuilt in
+r24: ``lane_rx`` gives SIGNOFF PASS whole, and the top's whole run passed
+every check but levels, which failed because ``lane_rx``'s report predated
+the RTL change. Every own check passes on r24 and r25, and the hand-off
+views are those of ``make handoff TOP_VARIANT=eco2`` on them. r21's views,
+whose GDS lacks wires that its database has, are not for use. The run
+records in runs/ give the details. The figures in these notes name their
+run.

@@ -121,3 +121,101 @@ captures, and its hold repair had seen these paths with 5 ps of margin
 before the local route. A second round of the same stage on the first
 round's database (commit 2efc5d0, ``make callisto_mlg-eco2``) repairs what
 the local route left.
+
+Timing ECO, second round
+------------------------
+
+``make callisto_mlg-eco2`` runs the same stage on the first round's
+database. Its first two starts stopped in the slew repair on RSZ-0074: the
+global routes that the first round's database holds predate that round's
+changes (a net with a route to 3 of its 4 pins), and a fresh
+``global_route`` there routed nothing (0 um) and the start stopped on a
+net with a route to 1 of 20 pins. A second round now estimates the nets it
+changes from placement (commit 0b604fb). Its third start::
+
+    [INFO FLW-0892] eco before: setup wns 6.4 ps
+    [INFO FLW-0892] eco before: hold wns -5.2 ps
+    [INFO FLW-0890] eco: 0 clock gates over 580 ps at slow
+    [INFO FLW-0889] eco setup repair: 2 changed nets, 0 estimated from placement, 6.5 fF of wire
+    [INFO FLW-0889] eco hold repair: 46 changed nets, 0 estimated from placement, 31.3 fF of wire
+    [INFO FLW-0892] eco repaired: setup wns 11.7 ps
+    [INFO FLW-0892] eco repaired: hold wns 5.0 ps
+    [INFO FLW-0893] eco: 23 cells added
+    [INFO FLW-0893] eco: 3 cells resized
+    [INFO FLW-0894] eco: 6212 nets rerouted
+    [INFO FLW-0896] eco: local route, 6212 nets rerouted, 0 routing violations
+    [INFO FLW-0888] eco: 46 changed nets, wire 31.3 fF as estimated in repair, 24.1 fF extracted
+    [INFO FLW-0892] eco after: setup wns 10.6 ps
+    [INFO FLW-0892] eco after: hold wns 4.2 ps
+    [INFO FLW-0883] vt_swap: 0 cells swapped, 0 backed out, setup wns 10.6 ps (target 5.0 ps), hold wns 4.2 ps
+
+The hold repair buffered 22 endpoints, the scan inputs among them. The
+local route took six passes (8,214, 1,911, 68, 17, 17 and 0 violations) to 724,747 um, up to 37.6
+GB, and the round 57 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/callisto_mlg.toml -D variant=eco2 --record`` on the
+second round's database, at 8 threads beside the own checks and the
+hand-off, at commit 0b604fb::
+
+    PASS  slack        36 of 36 items passed, 466 s
+    PASS  lvs          7 of 7 items passed, 677 s
+    PASS  ir           2 of 2 items passed, 1053 s
+    PASS  routing      6 of 6 items passed, 1266 s
+    PASS  drc          3 of 3 items passed, 2265 s
+            note: the deck ran on 145 of the die's 722 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2323 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lane_rx: build/signoff/lane_rx/report.json says PASS, but changed since: rtl/deskew_control.sv, rtl/deskew.sv
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=91145 ... wire_length_um=7.2475e+05 power_mw=165.63 period_ns=1 setup_slack_ns=0.01056 hold_slack_ns=0.004152 timed_endpoints=65759 ...
+    SIGNOFF FAIL callisto_mlg (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but levels passed. levels failed because lane_rx's signoff run
+(above) was made on the tree of commit 1434d4c, and the inputs that its
+report names include the top's RTL, which 4bada88 changed again. The other
+figures: setup +10.560 ps at SS (``stop_lanes_q`` into ``read_pointer_q`` of
+the deskew control), hold +4.152 ps at FF, no pin over the slew limit (worst
+0.307 ns of 0.32), 724,748 um of wire, 165.6 mW, static IR drop 1.33% (9.33
+mV) on VDD at an elastic SRAM and 1.25% on VSS, 83,011 cells at synthesis
+(buffers and ties aside), and mutants 28 of 30 and 17 of 20 with the same
+survivors as before. drc found no violation on the 145 windows that it
+drew. The mean core_clk arrival at the port registers is 501.4 ps at SS and
+319.4 ps at FF, and the mean ctl_clk arrival 366.4 ps and 204.0 ps. The
+figures went to runs/signoff.csv. lane_rx's signoff run and then the top's
+whole run were started again at commit e21005e.
+
+Own checks
+----------
+
+``make own-checks TOP_VARIANT=eco2`` passed every check::
+
+    SCAN SHIFT PASS: 2 chains, 5168 cycles
+    SCAN SHIFT PASS: 11 chains, 8180 cycles
+    RESET SIM PASS
+    RESET SIM PASS
+    PASS  flat_timing      callisto_mlg: setup WNS +10.6 ps (func slow), hold WNS +4.2 ps (func fast), TNS 0.0 / 0.0 ps, across partitions +34.9 / +13.7 ps
+    PASS  clock_insertion  callisto_mlg: worst of both corners, insertion / skew: core_clk 578.4 / 83.8 ps, ctl_clk 397.6 ps, rx_clk 240.4 / 30.3 ps
+    PASS  gray_bus         callisto_mlg: 40 buses, worst spread 46.0 ps (u_lane3/g_lane[1].read, slow), worst launch to synchronizer 146.9 ps (u_lane3/g_lane[1].read, slow)
+    PASS  slvt_share       callisto_mlg: 8,464 of 102,006 cells are SLVT (8.3%, at most 25%) in 6_final.v; with the four partitions 8.8%
+    PASS  utilization      callisto_mlg: 42.5% of the free core (target 0 to 75%) in 6_final.odb
+    PASS  channels         callisto_mlg: 10.2 10.6 10.2 um (at most 12) in 6_final.odb
+
+ctl_clk's insertion rose from r22's 346.6 ps to 397.6 ps (limit 420 ps);
+the worst reset path is ``core_rst_n`` into ``u_lane3``, 347.9 ps of slack
+against its 700 ps bound. lane_rx's own checks passed with r22's figures.
+
+Hand-off and the workload
+-------------------------
+
+``make handoff TOP_VARIANT=eco2 GRAY_RUN=r25`` wrote every view of both
+levels. lane_rx's pin order came out equal to the committed one; the top's
+clock pins stayed where they were, and 761 of its signal pins moved with
+the new placement (doc/pins/callisto_mlg_pins.csv, committed from this
+run). The Gray-bus report was written again from a clean checkout of the
+commit that holds that pin order (e21005e), with the same figures as r23's.
+``make gate-workload TOP_VARIANT=eco2`` passed on the routed netlists
+(385 s to build, 12 s to simulate, 1.5606 G blocks/s; runs/workload.rst).
+The layout picture is runs/figures/callisto_mlg_routed_r25.png.

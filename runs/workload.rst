@@ -129,6 +129,8 @@ Routed netlists (r22 top after the     1.5606      16,386         PASS     320  
 timing ECO, r19 lane_rx), +100 ppm
 Routed netlists (r23 top, built from   1.5606      16,386         PASS     347    11
 a clean checkout), +100 ppm
+Routed netlists (r25 top after two     1.5606      16,386         PASS     385    12
+ECO rounds, r24 lane_rx), +100 ppm
 =====================================  ==========  =============  =======  =====  ==========
 
 ``signoff run signoff/callisto_mlg.toml --only bench`` passed all twelve runs
@@ -230,4 +232,12 @@ What was not run
   r19's lane_rx SHA-1 (fa0a47b5). ``make gate-workload TOP_VARIANT=eco`` in
   that checkout (bench SHA-1 e3b0ad74) checked 1,260 to 1,327 blocks in order
   per host lane, with one stream start each, and printed 1.5606.
+  r25's top after its two ECO rounds (RTL of 4bada88, top SHA-1
+  9e30896899, lane_rx fa0a47b5) ran with the bench of commit 1434d4c (SHA-1
+  671ffa9c) and checked 2,164 to 2,910 blocks in order per host lane, with
+  2 or 3 stream starts each, and printed 1.5606. The RTL run of the same
+  bench prints the same counts, on the RTL of 4bada88 and on that of
+  d9bc930 alike, so the bench change of 1434d4c (the skew run's 61-block
+  pair) moved them from the one start per host lane that the bench of
+  d9bc930 gave; how was not traced.
 - The netlists were simulated at zero delay only, with no timing annotation.

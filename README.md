@@ -2,14 +2,16 @@
 
 Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a 1.0 GHz core clock. It locks, deskews and reorders the twenty MLG PCS lanes that arrive on four 25.78125 Gb/s SerDes lanes, rebuilds the 10GBASE-R and 40GBASE-R streams they carry, and delivers them on ten 66-bit host lanes with credit flow control. Four lane partitions (lane_rx) sit on the south edge of the top (callisto_mlg), which holds the deskew, the stream units, the elastic buffers, the registers and twenty SRAM macros. The specification is doc/plan.rst with doc/interface.rst, and doc/integration.rst has the notes for chip integration.
 
-![callisto_mlg routed, run r22 with the timing ECO](runs/figures/callisto_mlg_routed_r22.png)
+![callisto_mlg routed, run r25 after the second round of the timing ECO](runs/figures/callisto_mlg_routed_r25.png)
 
 ## Layout r25: the mended deskew start rule
 
 Release 1.1's RTL holds a fault in the deskew start rule: a stream whose lanes are 60 or 61 blocks apart never starts, although the skew limit is 61 blocks (doc/plan.rst, Memories). Commits 1434d4c and 4bada88 mend it, and the bench's skew run now starts a 10G pair whose lanes are 61 blocks apart, which fails on release 1.1's RTL. The top was laid out again from commit 4bada88 (r25, after r24 was stopped on the first form of the mend), with lane_rx rebuilt beside it with r11's netlist (runs/r24_start_rule.rst).
 
-- lane_rx: SIGNOFF PASS whole on this machine's rebuild (28 checks passed), and every own check passes.
-- callisto_mlg: routed with no violation (724,124 um). The first round of the timing ECO met setup with +6.4 ps but left hold at -5.2 ps on 9 scan inputs; the second round (`make callisto_mlg-eco2`, commit 2efc5d0) was running at this commit, and the top's signoff run, own checks and hand-off on its database had not run. Until they pass, the top of r25 is not signed off, and release 1.1's views are the last signed-off ones, with the start rule fault.
+- lane_rx: SIGNOFF PASS whole on this machine's rebuild (r24, 28 checks passed), and every own check passes.
+- callisto_mlg: signoff's whole run on r25 after two rounds of the timing ECO passed 28 checks and failed one, levels, because lane_rx's sign-off report predated the RTL change (its inputs include the top's files): SIGNOFF FAIL on that alone, with the figures recorded in runs/signoff.csv. Setup is +10.560 ps at SS and hold +4.152 ps at FF, no pin is over the slew limit, lvs is clean, drc clean on the 145 of 722 windows that signoff draws, and the static IR drop 1.33% VDD and 1.25% VSS. lane_rx's signoff run and then the top's whole run were being made again at this commit. The first round met setup with +6.4 ps but left hold at -5.2 ps on 9 scan inputs; the second round (`make callisto_mlg-eco2`, commits 2efc5d0 and 0b604fb) closed it.
+- Every own check passes on r25: scan shift through all 11 chains, the four-state reset simulation of both routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray buses, SLVT share, utilization and channels.
+- `make handoff TOP_VARIANT=eco2` wrote the views of both levels from these databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, read from r25. The `--release` run was not made on r25, and no release is marked on it.
 
 ## Release 1.1
 
@@ -27,34 +29,34 @@ The runs between the two releases: r14 built the top on the 40G stream unit chan
 
 ## Targets and results
 
-Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1, r19 rebuilt both levels from commit 30c70f8 (the same again) and ran the ECO of commit 1d94e6a, which buffers the slew that its repair leaves, on the top, r22 ran the ECO of commit 071fae2, which adds the threshold swaps, on r19's routed top, signed off at commit 1edbacc, r23 ran `make signoff` in one piece from a clean checkout of 1edbacc, with r22's results, and r24 and r25 built the top from the mended start rule of 1434d4c and 4bada88 (runs/r24_start_rule.rst). The top's figures below are release 1.1's (r22); r25's are in its record. "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
+Each figure names the run that made it (records in runs/). r11 built lane_rx from commit 661f815, r12 built the top from the RTL of 6d6919d with the flow of 06bb0e1, r13 rebuilt both levels from commit ab08a12 (lane_rx with the same netlist as r11), r14 built the top from the RTL of 1afb35c with the flow of 570fdf5, r16 rebuilt both levels from commit a4e4fb1 on a new machine (lane_rx with the same netlist again, the top the same as r14 as far as it went), r17 routed r16's top (the same as r14 pass by pass) and ran the timing ECO on it, r18 rebuilt both levels from commit f5742fa (lane_rx with the same netlist again, the top the same as r14 to the routed database), tried the changed ECO stage on lane_rx and ran it on the top with commit 6cb74c1, r19 rebuilt both levels from commit 30c70f8 (the same again) and ran the ECO of commit 1d94e6a, which buffers the slew that its repair leaves, on the top, r22 ran the ECO of commit 071fae2, which adds the threshold swaps, on r19's routed top, signed off at commit 1edbacc, r23 ran `make signoff` in one piece from a clean checkout of 1edbacc, with r22's results, and r24 and r25 built the top from the mended start rule of 1434d4c and 4bada88, lane_rx again with the same netlist in r24, and r25 ran the two rounds of the timing ECO on its top (runs/r24_start_rule.rst). "CI" is `make test` on 1afb35c and later, which runs `signoff run --only lock,design,bench,coverage,mutants` on the top.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Deskew throughput, workload run (rx clocks +100 ppm, 600 ns of skew, spacing 512) | at least 1.555 G blocks/s | 1.5606 | CI, bench workload (runs/workload.rst) |
 | Throughput with the SerDes in phase | at least 1.555 G blocks/s | 1.5609 | CI, bench inphase |
-| Blocks lost, duplicated or reordered | none | none in all twelve runs; none at zero delay on the synthesized netlists and on the routed netlists of r09, r12, r14, and r18, r19 and r22 after the ECO | CI; runs/workload.rst |
+| Blocks lost, duplicated or reordered | none | none in all twelve runs; none at zero delay on the synthesized netlists and on the routed netlists of r09, r12, r14, and r18, r19, r22 and r25 after the ECO | CI; runs/workload.rst |
 | Line and branch coverage | 90% each | 99.7%, 99.7% | CI |
 | Mutants caught, top | 85%, and 70% in control logic | 28 of 30, 17 of 20 | CI |
 | Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r14 function run, 1afb35c |
 | Latency, partition output to host lane | at most 14 core cycles for every block | 10 to 14 on the bench, 40G rows with an inserted idle, eight idles, seven idles ahead of one block or a regenerated marker row included, with no bank write wait in any measured row | bench latency; design review row 17 |
 | Latency at the pins, lanes aligned | 6 rx_clk + 19 core_clk (37.6 ns) | 32.5 ns (40G), 29.5 ns (10G) | bench latency |
-| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, rebuilt the same in r13, r16, r18 and r19; signoff again up to r22 |
-| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again up to r22 |
+| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, rebuilt the same in r13, r16, r18, r19 and r24; signoff again up to r24 |
+| lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again up to r24 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
-| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +5.594 ps at SS, hold +3.510 ps at FF, signoff's whole run and `--release` (r19's whole run: -1.092 ps on 1 of 32,165 endpoints and +3.066 ps; r18's: +0.117 ps and +3.312 ps; before the ECO, r14: -20.0 ps over 33 endpoints and -1.9 ps over 7) | r22 ECO, 071fae2; signoff at 1edbacc |
-| callisto_mlg setup and hold, flat across the hierarchy | not negative | +5.6 ps at SS, +3.5 ps at FF; +22.4 ps and +11.5 ps across partitions; every reset pin passes | r22 ECO, own checks |
-| callisto_mlg slew | at most 320 ps | none over (r18: 1 pin, _089784_/Y driving cfg_lane_enable[19] across the die at 0.352 ns, now buffered half-way; r14: 65 pins of one net and that pin) | r19 and r22 ECO, signoff |
-| core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.7 ps and 88.0 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and its inner buffers BUFx12f (r14 before the ECO: 620.9 ps and 133.7 ps) | r22 ECO, own checks |
-| ctl_clk insertion | at most 420 ps | 346.6 ps | r22 ECO, own checks |
-| rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r22 ECO, own checks |
-| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt, read from r23, the same as r22's) | r22 ECO, own checks |
-| SLVT share | at most 25% | 9.2% lane_rx, 6.7% top (8.1% with the partitions) | r22 own checks |
-| Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r22 own checks |
-| callisto_mlg routing | no violation | 0 after 5 iterations, 727,162 um (r14's record gave 730,604, the figure after the first pass); the ECO's local route 0 after 5 passes, 727,370 um, and signoff's routing check passes | r14, repeated in r17, r18 and r19; ECO r22 |
-| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean on the 145 of 722 windows that signoff draws, clean, 1.48% VDD and 1.43% VSS | r22 ECO, signoff |
-| callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r22 ECO, signoff goals |
-| Cells at synthesis, buffers and ties aside | at most 1.5 times the locked figure, 52,000 for lane_rx and 83,000 for the top | 23,359 lane_rx; 83,534 top (82,001 at r12, before the stream unit change) | r11, signoff size on the flow's synthesis of the top |
+| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +10.560 ps at SS, hold +4.152 ps at FF, signoff's whole run, in which only levels failed (release 1.1, r22: +5.594 ps and +3.510 ps; r25 before its second ECO round: +6.4 ps and -5.2 ps on 9 scan inputs, the ECO's own figures) | r25 ECO, 0b604fb |
+| callisto_mlg setup and hold, flat across the hierarchy | not negative | +10.6 ps at SS, +4.2 ps at FF; +34.9 ps and +13.7 ps across partitions; every reset pin passes | r25 ECO, own checks |
+| callisto_mlg slew | at most 320 ps | none over | r25 ECO, signoff |
+| core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.4 ps and 83.8 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and two of its inner buffers BUFx12f (612.3 ps before the ECO) | r25 ECO, own checks |
+| ctl_clk insertion | at most 420 ps | 397.6 ps | r25 ECO, own checks |
+| rx_clk insertion and skew | at most 500 ps and 80 ps | 240.4 ps and 30.3 ps | r25 ECO, own checks |
+| Gray buses, all 40 in the routed top, both corners | spread at most 150 ps, delay at most 700 ps | 46.0 ps, 146.9 ps (doc/gray_bus_report.txt, read from r25) | r25 ECO, own checks |
+| SLVT share | at most 25% | 9.2% lane_rx, 8.3% top (8.8% with the partitions) | r24 and r25 own checks |
+| Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r24 and r25 own checks |
+| callisto_mlg routing | no violation | 0, 724,124 um; the ECO's local routes 0 after 4 passes (724,400 um) and after 6 passes (724,747 um), and signoff's routing check passes | r25 |
+| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean on the 145 of 722 windows that signoff draws, clean, 1.33% VDD and 1.25% VSS | r25 ECO, signoff |
+| callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r25 ECO, signoff goals |
+| Cells at synthesis, buffers and ties aside | at most 1.5 times the locked figure, 52,000 for lane_rx and 83,000 for the top | 23,359 lane_rx; 83,011 top (83,534 at r14, 82,001 at r12, before the stream unit change) | r11; r25, signoff size on the flow's synthesis of the top |
 
 ## Tools
 
@@ -95,19 +97,21 @@ Closed:
 - the top rebuilt again from the committed files (r18 and r19), the same as r14 through detailed routing, and lane_rx with the same netlist, SIGNOFF PASS whole and with `--release` (r19)
 - the top's slew: the ECO buffers the pin that its repair left (r19), and electrical passes in signoff's whole run
 - the reset bound counted from the pin at both levels, so that flat timing passes the reset paths too (r12 and r14)
-- the hand-off target (`make handoff TOP_VARIANT=eco`), run whole on r18, r21 and r22 and from a clean checkout on r23: pin orders in doc/pins/ (the same from r18, r19, r21, r22 and r23) and the Gray-bus report in doc/gray_bus_report.txt, read from r23 with the same figures as r19's and r22's; r21's GDS is faulty (runs/r21_threshold_swap.rst), and r22's views replace its
+- the hand-off target (`make handoff TOP_VARIANT=eco`, `TOP_VARIANT=eco2` since the second round), run whole on r18, r21, r22 and r25 and from a clean checkout on r23: pin orders in doc/pins/ (the same from r18, r19, r21, r22 and r23; the top's from r25, where 761 signal pins moved with the new placement and the clock pins stayed) and the Gray-bus report in doc/gray_bus_report.txt, read from r25 with the same figures as r19's, r22's and r23's; r21's GDS is faulty (runs/r21_threshold_swap.rst), and r22's views replace its
 - `make signoff` in one piece on a clean tree with the build folder kept (r20, r21), redoing the ECO and both signoff runs (each stopped before the own checks once its fault was known); the timing views are replaced only where their content differs
 - setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF, with every own check passing; r21 had the same figures, but its ECO wrote the database after OpenROAD's extraction, which rewrote its wires, and lvs, routing and drc failed on it (runs/r21_threshold_swap.rst)
 - the top signed off: SIGNOFF PASS on r22, whole (29 checks passed, drc and ir among them) and with `--release`, and lane_rx SIGNOFF PASS with `--release` beside it; release 1.1 is marked on these layouts
 - `make signoff` in one piece from a clean checkout with an empty build folder (r23, commit 1edbacc): both levels rebuilt with r22's netlists, SIGNOFF PASS on both and every own check passing, and `make handoff` and `make gate-workload` passing in the same checkout, with views equal to r22's (the GDS in content, the SPEF but for its date line, lane_rx's database not traced)
-- the deskew start rule: a stream whose lanes are up to 61 blocks apart starts and runs (commits 1434d4c and 4bada88; bench skew, which fails on the earlier RTL, and the model's tests at 61 and 62 blocks)
+- the deskew start rule: a stream whose lanes are up to 61 blocks apart starts and runs (commits 1434d4c and 4bada88; bench skew, which fails on the earlier RTL, and the model's tests at 61 and 62 blocks), and the top laid out again on it (r25), with two rounds of the timing ECO, every own check and the hand-off passing on it
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's and r23's included (runs/workload.rst)
 
 Open:
 
-- the top of r25, on the mended start rule: the second ECO round, then `signoff` whole, the own checks and the hand-off on its database (above).
 
-- signoff's drc runs the deck on a draw of the die's windows: on r22, 145 of 722, the same in the whole and the release run, and another draw of 145 with `--seed 2` (drc alone) passed too. Their overlap was not read, so at most 290 of the 722 windows have been through the deck.
+- signoff's drc runs the deck on a draw of the die's windows: on r25, 145 of 722 in the whole run. On release 1.1's r22, 145 in the whole and the release run and another 145 with `--seed 2` (drc alone) passed, at most 290 of the 722 with their overlap unread.
+- r25 has no `--release` run, and no release is marked on it.
+- the top's whole signoff run on r25 failed levels alone, since lane_rx's report predated the RTL change; lane_rx's run and the top's whole run are to be made again, in that order.
+- the bench's workload run gives 2 or 3 stream starts per host lane since the bench change of 1434d4c (one before), on the earlier RTL too; how that change moved them was not traced (runs/workload.rst).
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
