@@ -459,7 +459,9 @@ on ``lane_rx`` (r19's layout) and on the top (r22), whole and with
 blocks apart. The mended RTL is laid out as r25, with ``lane_rx`` rebuilt in
 r24: ``lane_rx`` gives SIGNOFF PASS whole, and the top's whole run passed
 every check but levels, which failed because ``lane_rx``'s report predated
-the RTL change. Every own check passes on r24 and r25, and the hand-off
+the RTL change; a second run, started beside ``lane_rx``'s new run, failed
+levels alone again, and levels alone passes after it. Every own check
+passes on r24 and r25, and the hand-off
 views are those of ``make handoff TOP_VARIANT=eco2`` on them. r21's views,
 whose GDS lacks wires that its database has, are not for use. The run
 records in runs/ give the details. The figures in these notes name their

@@ -184,8 +184,22 @@ mV) on VDD at an elastic SRAM and 1.25% on VSS, 83,011 cells at synthesis
 survivors as before. drc found no violation on the 145 windows that it
 drew. The mean core_clk arrival at the port registers is 501.4 ps at SS and
 319.4 ps at FF, and the mean ctl_clk arrival 366.4 ps and 204.0 ps. The
-figures went to runs/signoff.csv. lane_rx's signoff run and then the top's
-whole run were started again at commit e21005e.
+figures went to runs/signoff.csv. lane_rx's signoff run and the top's whole
+run were then made again at commit e21005e, side by side::
+
+    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lane_rx: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL callisto_mlg (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run, started while lane_rx's run had emptied its folder, failed
+levels again, alone, with the same timing, lvs, drc (145 windows) and IR
+results. It counted no power for the partitions (140.5 mW against 165.6 mW,
+four times lane_rx's 6.286 mW less), so its figures were not kept, and
+runs/signoff.csv holds the first run's. ``signoff run --only levels`` on the
+same tree after lane_rx's run then passed (1 of 1). One whole run of the
+top after lane_rx's is still to be made; until it passes, r25's top is not
+signed off.
 
 Own checks
 ----------

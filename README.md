@@ -9,7 +9,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 Release 1.1's RTL holds a fault in the deskew start rule: a stream whose lanes are 60 or 61 blocks apart never starts, although the skew limit is 61 blocks (doc/plan.rst, Memories). Commits 1434d4c and 4bada88 mend it, and the bench's skew run now starts a 10G pair whose lanes are 61 blocks apart, which fails on release 1.1's RTL. The top was laid out again from commit 4bada88 (r25, after r24 was stopped on the first form of the mend), with lane_rx rebuilt beside it with r11's netlist (runs/r24_start_rule.rst).
 
 - lane_rx: SIGNOFF PASS whole on this machine's rebuild (r24, 28 checks passed), and every own check passes.
-- callisto_mlg: signoff's whole run on r25 after two rounds of the timing ECO passed 28 checks and failed one, levels, because lane_rx's sign-off report predated the RTL change (its inputs include the top's files): SIGNOFF FAIL on that alone, with the figures recorded in runs/signoff.csv. Setup is +10.560 ps at SS and hold +4.152 ps at FF, no pin is over the slew limit, lvs is clean, drc clean on the 145 of 722 windows that signoff draws, and the static IR drop 1.33% VDD and 1.25% VSS. lane_rx's signoff run and then the top's whole run were being made again at this commit. The first round met setup with +6.4 ps but left hold at -5.2 ps on 9 scan inputs; the second round (`make callisto_mlg-eco2`, commits 2efc5d0 and 0b604fb) closed it.
+- callisto_mlg: signoff's whole run on r25 after two rounds of the timing ECO passed 28 checks and failed one, levels, because lane_rx's sign-off report predated the RTL change (its inputs include the top's files): SIGNOFF FAIL on that alone, with the figures recorded in runs/signoff.csv. Setup is +10.560 ps at SS and hold +4.152 ps at FF, no pin is over the slew limit, lvs is clean, drc clean on the 145 of 722 windows that signoff draws, and the static IR drop 1.33% VDD and 1.25% VSS. lane_rx's run was made again and gives SIGNOFF PASS, but the top's second whole run, started beside it, found lane_rx's folder emptied by that run and failed levels again, alone, with the same figures; `signoff run --only levels` then passed. A whole run of the top after lane_rx's is still to be made, so the top of r25 is not signed off. The first round met setup with +6.4 ps but left hold at -5.2 ps on 9 scan inputs; the second round (`make callisto_mlg-eco2`, commits 2efc5d0 and 0b604fb) closed it.
 - Every own check passes on r25: scan shift through all 11 chains, the four-state reset simulation of both routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray buses, SLVT share, utilization and channels.
 - `make handoff TOP_VARIANT=eco2` wrote the views of both levels from these databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, read from r25. The `--release` run was not made on r25, and no release is marked on it.
 
@@ -110,7 +110,7 @@ Open:
 
 - signoff's drc runs the deck on a draw of the die's windows: on r25, 145 of 722 in the whole run. On release 1.1's r22, 145 in the whole and the release run and another 145 with `--seed 2` (drc alone) passed, at most 290 of the 722 with their overlap unread.
 - r25 has no `--release` run, and no release is marked on it.
-- the top's whole signoff run on r25 failed levels alone, since lane_rx's report predated the RTL change; lane_rx's run and the top's whole run are to be made again, in that order.
+- the top of r25 is not signed off: both of its whole signoff runs failed levels alone (the first on lane_rx's report from before the RTL change, the second started beside lane_rx's new run), and `--only levels` passes now; one whole run of the top, after lane_rx's, is to be made.
 - the bench's workload run gives 2 or 3 stream starts per host lane since the bench change of 1434d4c (one before), on the earlier RTL too; how that change moved them was not traced (runs/workload.rst).
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
