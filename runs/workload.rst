@@ -234,10 +234,9 @@ What was not run
   per host lane, with one stream start each, and printed 1.5606.
   r25's top after its two ECO rounds (RTL of 4bada88, top SHA-1
   9e30896899, lane_rx fa0a47b5) ran with the bench of commit 1434d4c (SHA-1
-  671ffa9c) and checked 2,164 to 2,910 blocks in order per host lane, with
-  2 or 3 stream starts each, and printed 1.5606. The RTL run of the same
-  bench prints the same counts, on the RTL of 4bada88 and on that of
-  d9bc930 alike, so the bench change of 1434d4c (the skew run's 61-block
-  pair) moved them from the one start per host lane that the bench of
-  d9bc930 gave; how was not traced.
+  671ffa9c) and printed 1.5606. Its window lines give 1,260 to 1,327 blocks
+  checked in order per host lane, with one stream start each, and its
+  end-of-run lines 2,164 to 2,910 blocks matched with 2 or 3 starts; both
+  sets equal the window and end-of-run columns of the table above, host lane
+  by host lane.
 - The netlists were simulated at zero delay only, with no timing annotation.

@@ -107,11 +107,9 @@ Closed:
 
 Open:
 
-
 - signoff's drc runs the deck on a draw of the die's windows: on r25, 145 of 722 in the whole run. On release 1.1's r22, 145 in the whole and the release run and another 145 with `--seed 2` (drc alone) passed, at most 290 of the 722 with their overlap unread.
 - r25 has no `--release` run, and no release is marked on it.
 - the top of r25 is not signed off: both of its whole signoff runs failed levels alone (the first on lane_rx's report from before the RTL change, the second started beside lane_rx's new run), and `--only levels` passes now; one whole run of the top, after lane_rx's, is to be made.
-- the bench's workload run gives 2 or 3 stream starts per host lane since the bench change of 1434d4c (one before), on the earlier RTL too; how that change moved them was not traced (runs/workload.rst).
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
