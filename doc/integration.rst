@@ -10,7 +10,7 @@ their protocols are specified in the interface specification, and the sizes
 and budgets are derived in the plan.
 
 Every measured figure below names the run that made it. The hand-off views
-come from r25: ``lane_rx`` as rebuilt in r24 (with the netlist of r06 and
+are release 1.2's and come from r25: ``lane_rx`` as rebuilt in r24 (with the netlist of r06 and
 r11) and the top of r25 after its two rounds of the timing ECO, laid out on
 the mended deskew start rule. A figure that names r24 or r25 was measured on
 these layouts. Release 1.1's views come from r22, whose RTL does not start a
@@ -453,15 +453,13 @@ Liberty views passes through one.
 Status
 ------
 
-Release 1.1 is signed off on its layouts: ``signoff run`` gives SIGNOFF PASS
-on ``lane_rx`` (r19's layout) and on the top (r22), whole and with
-``--release``. Its RTL does not start a stream whose lanes are 60 or 61
-blocks apart. The mended RTL is laid out as r25, with ``lane_rx`` rebuilt in
-r24: ``lane_rx`` gives SIGNOFF PASS whole, and the top's whole run passed
-every check but levels, which failed because ``lane_rx``'s report predated
-the RTL change; a second run, started beside ``lane_rx``'s new run, failed
-levels alone again, and levels alone passes after it. Every own check
-passes on r24 and r25, and the hand-off
+Release 1.2 is signed off on its layouts: ``signoff run`` gives SIGNOFF PASS
+on ``lane_rx`` (r24's layout, with r11's netlist) and on the top (r25, after
+two rounds of the timing ECO), whole and with ``--release``. Its RTL starts
+a stream whose lanes are up to 61 blocks apart. Release 1.1, signed off the
+same way on r19's ``lane_rx`` and r22's top, holds RTL that does not start a
+stream whose lanes are 60 or 61 blocks apart, and release 1.2 replaces it.
+Every own check passes on r24 and r25, and the hand-off
 views are those of ``make handoff TOP_VARIANT=eco2`` on them. r21's views,
 whose GDS lacks wires that its database has, are not for use. The run
 records in runs/ give the details. The figures in these notes name their

@@ -43,10 +43,10 @@ r22  lane_rx       release pass        +0.169    0           +0.018     0       
 r22  callisto_mlg  GDS, release pass   +0.0056   0           +0.0035    0         0    51 added, 37 resized, 3 Vt   r22_swap_apart.rst
 r23  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r23_clean_checkout.rst
 r23  callisto_mlg  GDS, signoff pass   +0.0056   0           +0.0035    0         0    as r22, clean checkout       r23_clean_checkout.rst
-r24  lane_rx       GDS, signoff pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r24_start_rule.rst
+r24  lane_rx       GDS, release pass   +0.169    0           +0.018     0         0    4,196 um2, 30,130 cells      r24_start_rule.rst
 r24  callisto_mlg  global route        -0.0002   -           +0.0086    0         -    detailed routing, stopped    r24_start_rule.rst
 r25  callisto_mlg  GDS, ECO round 1    +0.0064   0           -0.0052    0         0    39 added, 15 resized         r24_start_rule.rst
-r25  callisto_mlg  GDS, signoff        +0.0106   0           +0.0042    0         0    and 23 added, 3 resized      r24_start_rule.rst
+r25  callisto_mlg  GDS, release pass   +0.0106   0           +0.0042    0         0    and 23 added, 3 resized      r24_start_rule.rst
 ===  ============  ==================  ========  ==========  =========  ========  ===  ===========================  ======================
 
 Hold before a clock tree is built is only a guide to where hold work will be
@@ -70,9 +70,12 @@ layout.
 r23 is ``make signoff`` in one piece from a clean checkout: its rows are
 signoff's whole runs in that target.
 
-r24's lane_rx row is signoff's whole run on the rebuild beside r24 and r25.
+r24's lane_rx row is signoff's whole run on the rebuild beside r24 and r25,
+and its release run at commit 8ea8007 (SIGNOFF PASS).
 r24's top was stopped in detailed routing; its row gives the global routes
 after their repair. r25's first top row gives the first ECO round's own figures
 after its local route, from its extraction; hold misses on 9 scan inputs.
-Its second is signoff's whole run on the second round's database, which
-failed levels alone (lane_rx's report predated the RTL change).
+Its second is signoff's whole and release runs on the second round's
+database at commit 8ea8007 (SIGNOFF PASS, release 1.2); two earlier whole
+runs on it failed levels alone, the first on lane_rx's report from before the
+RTL change and the second while lane_rx's new run had emptied its folder.

@@ -197,9 +197,59 @@ levels again, alone, with the same timing, lvs, drc (145 windows) and IR
 results. It counted no power for the partitions (140.5 mW against 165.6 mW,
 four times lane_rx's 6.286 mW less), so its figures were not kept, and
 runs/signoff.csv holds the first run's. ``signoff run --only levels`` on the
-same tree after lane_rx's run then passed (1 of 1). One whole run of the
-top after lane_rx's is still to be made; until it passes, r25's top is not
-signed off.
+same tree after lane_rx's run then passed (1 of 1).
+
+The third whole run of the top, ``signoff run signoff/callisto_mlg.toml -D
+variant=eco2 -j 8 --record``, was made at commit 8ea8007 (the same RTL,
+constraints, flow and signoff configuration as e21005e) after lane_rx's run
+had ended, with nothing else running::
+
+    PASS  slack        36 of 36 items passed, 462 s
+    PASS  power        7 of 7 items passed, 631 s
+            note: each lane_rx counts with the 6.286 mW of its own run
+    PASS  lvs          7 of 7 items passed, 701 s
+    PASS  ir           2 of 2 items passed, 949 s
+    PASS  routing      6 of 6 items passed, 1524 s
+    PASS  drc          3 of 3 items passed, 2199 s
+            note: the deck ran on 145 of the die's 722 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2268 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=91145 ... wire_length_um=7.2475e+05 power_mw=165.63 period_ns=1 setup_slack_ns=0.01056 hold_slack_ns=0.004152 timed_endpoints=65759 ...
+    SIGNOFF PASS callisto_mlg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure it wrote to runs/signoff.csv equals the first run's, so the
+file is unchanged. r25's top is signed off whole.
+
+The release runs followed on the same tree, each with a folder of its own,
+side by side: the top at 8 threads
+(``--release --out build/signoff/callisto_mlg.release``) and lane_rx at 4
+(``signoff run signoff/lane_rx.toml --release --out
+build/signoff/lane_rx.release``), while lane_rx's whole run's folder, which
+the top's levels check reads, was left as it was::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1960 s
+            note: the deck ran on 145 of the die's 722 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS callisto_mlg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs compared the recorded figures with those they measured and
+found each within its bound.
+
+A further drc run on the same GDS, ``signoff run signoff/callisto_mlg.toml
+-D variant=eco2 -j 8 --only drc --seed 2``, drew another 145 windows and
+passed on them (18 minutes)::
+
+    PASS  drc          3 of 3 items passed, 1086 s
+            note: the deck ran on 145 of the die's 722 windows; --seed draws others
+            note: 87108 markers lie in 20 rules that stock blocks break too, and are not judged
+
+At most 290 of the 722 windows have been through the deck on r25; the
+overlap of the two draws was not read.
 
 Own checks
 ----------

@@ -4,18 +4,20 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ![callisto_mlg routed, run r25 after the second round of the timing ECO](runs/figures/callisto_mlg_routed_r25.png)
 
-## Layout r25: the mended deskew start rule
+## Release 1.2: the mended deskew start rule
 
 Release 1.1's RTL holds a fault in the deskew start rule: a stream whose lanes are 60 or 61 blocks apart never starts, although the skew limit is 61 blocks (doc/plan.rst, Memories). Commits 1434d4c and 4bada88 mend it, and the bench's skew run now starts a 10G pair whose lanes are 61 blocks apart, which fails on release 1.1's RTL. The top was laid out again from commit 4bada88 (r25, after r24 was stopped on the first form of the mend), with lane_rx rebuilt beside it with r11's netlist (runs/r24_start_rule.rst).
 
-- lane_rx: SIGNOFF PASS whole on this machine's rebuild (r24, 28 checks passed), and every own check passes.
-- callisto_mlg: signoff's whole run on r25 after two rounds of the timing ECO passed 28 checks and failed one, levels, because lane_rx's sign-off report predated the RTL change (its inputs include the top's files): SIGNOFF FAIL on that alone, with the figures recorded in runs/signoff.csv. Setup is +10.560 ps at SS and hold +4.152 ps at FF, no pin is over the slew limit, lvs is clean, drc clean on the 145 of 722 windows that signoff draws, and the static IR drop 1.33% VDD and 1.25% VSS. lane_rx's run was made again and gives SIGNOFF PASS, but the top's second whole run, started beside it, found lane_rx's folder emptied by that run and failed levels again, alone, with the same figures; `signoff run --only levels` then passed. A whole run of the top after lane_rx's is still to be made, so the top of r25 is not signed off. The first round met setup with +6.4 ps but left hold at -5.2 ps on 9 scan inputs; the second round (`make callisto_mlg-eco2`, commits 2efc5d0 and 0b604fb) closed it.
+Release 1.2 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r24 (the same netlist as r11) and the top from r25 after two rounds of the timing ECO (`make callisto_mlg-eco`, then `make callisto_mlg-eco2` of commits 2efc5d0 and 0b604fb). The top's whole and release runs and lane_rx's release run were made at commit 8ea8007, after lane_rx's whole run, and the hand-off views (`make handoff TOP_VARIANT=eco2`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, read from r25. The release is the commit whose message begins "Release 1.2:".
+
+- lane_rx: SIGNOFF PASS whole (r24, twice) and with `--release` (28 checks passed, the recorded figures compared).
+- callisto_mlg: SIGNOFF PASS on r25, whole (29 checks passed) and with `--release` (30, the recorded figures compared too): setup +10.560 ps at SS, hold +4.152 ps at FF, no pin over the slew limit, lvs clean, drc clean on the 145 of 722 windows that signoff draws, static IR drop 1.33% VDD and 1.25% VSS. The first ECO round met setup with +6.4 ps but left hold at -5.2 ps on 9 scan inputs; the second round closed it.
 - Every own check passes on r25: scan shift through all 11 chains, the four-state reset simulation of both routed netlists, flat timing across the hierarchy, clock insertion and skew, the Gray buses, SLVT share, utilization and channels.
-- `make handoff TOP_VARIANT=eco2` wrote the views of both levels from these databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, read from r25. The `--release` run was not made on r25, and no release is marked on it.
+- Two earlier whole runs of the top on r25 failed levels alone: the first read lane_rx's report from before the RTL change, and the second was started while lane_rx's new run had emptied that report's folder. The top's run must start after lane_rx's has ended (runs/r24_start_rule.rst).
 
 ## Release 1.1
 
-Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r19 (built from commit 30c70f8, with the netlist of r11) and the top from r22, which is r19's routed top (commit 30c70f8) with the timing ECO of commit 071fae2. The sign-off runs were made at commit 1edbacc and the hand-off views (`make handoff TOP_VARIANT=eco`) come from the same databases, with the pin orders in doc/pins/ (runs/r22_swap_apart.rst). r23 rebuilt both layouts from a clean checkout of commit 1edbacc with `make signoff` in one piece, with the same netlists and SIGNOFF PASS at both levels, and `make handoff` there wrote the same views; the Gray-bus report in doc/gray_bus_report.txt, read from r22 at the release's commit, is now read from r23, with the same figures (runs/r23_clean_checkout.rst). The release is commit dde7ada, whose message begins "Release 1.1:"; `.ci/run` passed on a clean clone of it.
+Release 1.1 is signed off at both levels on its own RTL, which holds the start rule fault above: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r19 (built from commit 30c70f8, with the netlist of r11) and the top from r22, which is r19's routed top (commit 30c70f8) with the timing ECO of commit 071fae2. The sign-off runs were made at commit 1edbacc and the hand-off views (`make handoff TOP_VARIANT=eco`) come from the same databases, with the pin orders in doc/pins/ (runs/r22_swap_apart.rst). r23 rebuilt both layouts from a clean checkout of commit 1edbacc with `make signoff` in one piece, with the same netlists and SIGNOFF PASS at both levels, and `make handoff` there wrote the same views; the Gray-bus report in doc/gray_bus_report.txt, read from r22 at the release's commit, is now read from r23, with the same figures (runs/r23_clean_checkout.rst). The release is commit dde7ada, whose message begins "Release 1.1:"; `.ci/run` passed on a clean clone of it. Release 1.2 replaces it.
 
 - lane_rx: SIGNOFF PASS whole (r19, and again in r20, r21 and r23) and with `--release` (r19, and again beside r22's whole run): 28 checks passed.
 - callisto_mlg: SIGNOFF PASS on r22, whole (29 checks passed, and 30 in r23 with the recorded figures compared) and with `--release` (30, the recorded figures compared too): setup +5.594 ps at SS, hold +3.510 ps at FF, no pin over the slew limit, lvs clean, drc clean on the 145 of 722 windows that signoff draws, static IR drop 1.48%.
@@ -23,7 +25,7 @@ Release 1.1 is signed off at both levels: `signoff run` gives SIGNOFF PASS on la
 
 ## Release 1.0
 
-Release 1.0 is commit 64c0b4f. Its layouts are lane_rx from r11 and the top from r12, built from the RTL of commit 6d6919d and the flow and constraints of commit 06bb0e1. It is not signed off: the top missed setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, and lane_rx alone gave SIGNOFF PASS. Release 1.1 replaces it.
+Release 1.0 is commit 64c0b4f. Its layouts are lane_rx from r11 and the top from r12, built from the RTL of commit 6d6919d and the flow and constraints of commit 06bb0e1. It is not signed off: the top missed setup by 11.9 ps on 5 endpoints, hold by 0.4 ps on 2 scan inputs at FF and the slew limit on 2 pins, and lane_rx alone gave SIGNOFF PASS. Release 1.1 replaced it, and release 1.2 replaces that.
 
 The runs between the two releases: r14 built the top on the 40G stream unit change, and r18 and r19 repeated it to the routed database. r19 ran the timing ECO on it, and setup missed by 1.092 ps at SS on one deskew control endpoint (the top's `--release` run gave SIGNOFF FAIL on that alone). r20 raised the ECO's setup margin to 10 ps and missed by 0.011 ps on the same endpoint. r21 swapped three cells on that path to a faster threshold after the ECO's route and passed slack, but failed lvs, routing and drc, since the stage wrote the database after OpenROAD's extraction, which rewrites its wires. The stage now applies the swaps in a session of its own (commit 071fae2), and r22 is that ECO on the same routed top.
 
@@ -41,10 +43,10 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | Mutants caught, lane_rx | 85%, and 70% in control logic | 26 of 30, 18 of 20 | r14 function run, 1afb35c |
 | Latency, partition output to host lane | at most 14 core cycles for every block | 10 to 14 on the bench, 40G rows with an inserted idle, eight idles, seven idles ahead of one block or a regenerated marker row included, with no bank write wait in any measured row | bench latency; design review row 17 |
 | Latency at the pins, lanes aligned | 6 rx_clk + 19 core_clk (37.6 ns) | 32.5 ns (40G), 29.5 ns (10G) | bench latency |
-| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, rebuilt the same in r13, r16, r18, r19 and r24; signoff again up to r24 |
+| lane_rx setup and hold, signoff | not negative, every mode and corner | +0.169 ns, +0.018 ns | r11 layout, rebuilt the same in r13, r16, r18, r19 and r24; signoff again up to r24, whole and with `--release` |
 | lane_rx DRC, LVS, static IR drop | clean, clean, at most 0.5% | clean, clean, 0.12% | r11 layout, signoff again up to r24 |
 | lane_rx die area | at most 6,710 um^2 | 6,702.6 um^2 | r13, ab08a12 |
-| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +10.560 ps at SS, hold +4.152 ps at FF, signoff's whole run, in which only levels failed (release 1.1, r22: +5.594 ps and +3.510 ps; r25 before its second ECO round: +6.4 ps and -5.2 ps on 9 scan inputs, the ECO's own figures) | r25 ECO, 0b604fb |
+| callisto_mlg setup and hold, signoff | not negative, every mode and corner | setup +10.560 ps at SS, hold +4.152 ps at FF, signoff's whole and release runs (release 1.1, r22: +5.594 ps and +3.510 ps; r25 before its second ECO round: +6.4 ps and -5.2 ps on 9 scan inputs, the ECO's own figures) | r25 ECO, 0b604fb |
 | callisto_mlg setup and hold, flat across the hierarchy | not negative | +10.6 ps at SS, +4.2 ps at FF; +34.9 ps and +13.7 ps across partitions; every reset pin passes | r25 ECO, own checks |
 | callisto_mlg slew | at most 320 ps | none over | r25 ECO, signoff |
 | core_clk insertion and skew over registers, SRAM and partition flops | at most 590 ps and 100 ps | 578.4 ps and 83.8 ps, worst of both corners, with stream unit 0's clock gate an ICGx2 and two of its inner buffers BUFx12f (612.3 ps before the ECO) | r25 ECO, own checks |
@@ -54,7 +56,7 @@ Each figure names the run that made it (records in runs/). r11 built lane_rx fro
 | SLVT share | at most 25% | 9.2% lane_rx, 8.3% top (8.8% with the partitions) | r24 and r25 own checks |
 | Partition utilization, channels | 50% to 68%; at most 12 um | 66.2% of the free core; 10.2, 10.6 and 10.2 um | r24 and r25 own checks |
 | callisto_mlg routing | no violation | 0, 724,124 um; the ECO's local routes 0 after 4 passes (724,400 um) and after 6 passes (724,747 um), and signoff's routing check passes | r25 |
-| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean on the 145 of 722 windows that signoff draws, clean, 1.33% VDD and 1.25% VSS | r25 ECO, signoff |
+| callisto_mlg DRC, LVS, static IR drop | clean, clean, at most 2.5% | clean on the 145 of 722 windows that signoff draws and on another 145 with `--seed 2`, clean, 1.33% VDD and 1.25% VSS | r25 ECO, signoff |
 | callisto_mlg die area | at most 69,200 um^2 | 69,192 um^2 | r25 ECO, signoff goals |
 | Cells at synthesis, buffers and ties aside | at most 1.5 times the locked figure, 52,000 for lane_rx and 83,000 for the top | 23,359 lane_rx; 83,011 top (83,534 at r14, 82,001 at r12, before the stream unit change) | r11; r25, signoff size on the flow's synthesis of the top |
 
@@ -102,14 +104,12 @@ Closed:
 - setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF, with every own check passing; r21 had the same figures, but its ECO wrote the database after OpenROAD's extraction, which rewrote its wires, and lvs, routing and drc failed on it (runs/r21_threshold_swap.rst)
 - the top signed off: SIGNOFF PASS on r22, whole (29 checks passed, drc and ir among them) and with `--release`, and lane_rx SIGNOFF PASS with `--release` beside it; release 1.1 is marked on these layouts
 - `make signoff` in one piece from a clean checkout with an empty build folder (r23, commit 1edbacc): both levels rebuilt with r22's netlists, SIGNOFF PASS on both and every own check passing, and `make handoff` and `make gate-workload` passing in the same checkout, with views equal to r22's (the GDS in content, the SPEF but for its date line, lane_rx's database not traced)
-- the deskew start rule: a stream whose lanes are up to 61 blocks apart starts and runs (commits 1434d4c and 4bada88; bench skew, which fails on the earlier RTL, and the model's tests at 61 and 62 blocks), and the top laid out again on it (r25), with two rounds of the timing ECO, every own check and the hand-off passing on it
+- the deskew start rule: a stream whose lanes are up to 61 blocks apart starts and runs (commits 1434d4c and 4bada88; bench skew, which fails on the earlier RTL, and the model's tests at 61 and 62 blocks), and the top laid out again on it (r25), with two rounds of the timing ECO, every own check and the hand-off passing on it, and signed off: SIGNOFF PASS on r25's top whole (29 checks passed) and with `--release` (30), and on lane_rx with `--release`; release 1.2 is marked on these layouts
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's and r23's included (runs/workload.rst)
 
 Open:
 
-- signoff's drc runs the deck on a draw of the die's windows: on r25, 145 of 722 in the whole run. On release 1.1's r22, 145 in the whole and the release run and another 145 with `--seed 2` (drc alone) passed, at most 290 of the 722 with their overlap unread.
-- r25 has no `--release` run, and no release is marked on it.
-- the top of r25 is not signed off: both of its whole signoff runs failed levels alone (the first on lane_rx's report from before the RTL change, the second started beside lane_rx's new run), and `--only levels` passes now; one whole run of the top, after lane_rx's, is to be made.
+- signoff's drc runs the deck on a draw of the die's windows: on r25, 145 of 722 in the whole and the release run and another 145 with `--seed 2` (drc alone) passed, at most 290 of the 722 with their overlap unread; release 1.1's r22 had the same coverage.
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
