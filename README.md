@@ -8,7 +8,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 Release 1.1's RTL holds a fault in the deskew start rule: a stream whose lanes are 60 or 61 blocks apart never starts, although the skew limit is 61 blocks (doc/plan.rst, Memories). Commits 1434d4c and 4bada88 mend it, and the bench's skew run now starts a 10G pair whose lanes are 61 blocks apart, which fails on release 1.1's RTL. The top was laid out again from commit 4bada88 (r25, after r24 was stopped on the first form of the mend), with lane_rx rebuilt beside it with r11's netlist (runs/r24_start_rule.rst).
 
-Release 1.2 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r24 (the same netlist as r11) and the top from r25 after two rounds of the timing ECO (`make callisto_mlg-eco`, then `make callisto_mlg-eco2` of commits 2efc5d0 and 0b604fb). The top's whole and release runs and lane_rx's release run were made at commit 8ea8007, after lane_rx's whole run, and the hand-off views (`make handoff TOP_VARIANT=eco2`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, read from r25. The release is the commit whose message begins "Release 1.2:".
+Release 1.2 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r24 (the same netlist as r11) and the top from r25 after two rounds of the timing ECO (`make callisto_mlg-eco`, then `make callisto_mlg-eco2` of commits 2efc5d0 and 0b604fb). The top's whole and release runs and lane_rx's release run were made at commit 8ea8007, after lane_rx's whole run, and the hand-off views (`make handoff TOP_VARIANT=eco2`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, read from r25. The release is commit bef0352, whose message begins "Release 1.2:"; `.ci/run` passed on a clean clone of it.
 
 - lane_rx: SIGNOFF PASS whole (r24, twice) and with `--release` (28 checks passed, the recorded figures compared).
 - callisto_mlg: SIGNOFF PASS on r25, whole (29 checks passed) and with `--release` (30, the recorded figures compared too): setup +10.560 ps at SS, hold +4.152 ps at FF, no pin over the slew limit, lvs clean, drc clean on the 145 of 722 windows that signoff draws, static IR drop 1.33% VDD and 1.25% VSS. The first ECO round met setup with +6.4 ps but left hold at -5.2 ps on 9 scan inputs; the second round closed it.
