@@ -14,7 +14,7 @@ are release 1.2's and come from r25: ``lane_rx`` as rebuilt in r24 (with the net
 r11) and the top of r25 after its two rounds of the timing ECO, laid out on
 the mended deskew start rule. A figure that names r24 or r25 was measured on
 these layouts. Release 1.1's views come from r22, whose RTL does not start a
-stream whose lanes are 60 or 61 blocks apart.
+stream whose lanes are 60 blocks apart, within the skew limit.
 
 Clocks
 ------
@@ -35,9 +35,9 @@ Each ``rx_clk<p>`` pin sits directly below partition ``u_lane<p>``, whose
 tree it feeds. ctl_clk is divided from ``core_clk`` at the clock entry at the
 west end, and its insertion counts from the ``core_clk`` pin.
 
-``core_clk`` must not stop for longer than the lane FIFO covers (about 100 ns
+``core_clk`` must not stop for longer than the lane FIFO covers (about 90 ns
 at FIFO_DEPTH 8) while a lane is enabled. doc/interface.rst (lane_rx ports)
-gives the outcome of a longer stop.
+gives the outcome of a longer stop and of stops within that limit.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -456,9 +456,9 @@ Status
 Release 1.2 is signed off on its layouts: ``signoff run`` gives SIGNOFF PASS
 on ``lane_rx`` (r24's layout, with r11's netlist) and on the top (r25, after
 two rounds of the timing ECO), whole and with ``--release``. Its RTL starts
-a stream whose lanes are up to 61 blocks apart. Release 1.1, signed off the
-same way on r19's ``lane_rx`` and r22's top, holds RTL that does not start a
-stream whose lanes are 60 or 61 blocks apart, and release 1.2 replaces it.
+and runs a stream whose lanes are up to 60 blocks apart, the skew limit.
+Release 1.2 replaces release 1.1, which was signed off the same way on r19's
+``lane_rx`` and r22's top.
 Every own check passes on r24 and r25, and the hand-off
 views are those of ``make handoff TOP_VARIANT=eco2`` on them. r21's views,
 whose GDS lacks wires that its database has, are not for use. The run

@@ -454,14 +454,22 @@ reset, drops by one for each block sent and rises by one for each
 A lane cannot stall its SerDes. A block that arrives while the lane FIFO holds
 ``FIFO_DEPTH`` blocks is dropped, and the blocks already in the FIFO leave in
 order. The FIFO fills only while the core side stands still for longer than
-it covers, for example with core_clk held for over 100 ns at depth 8.
+it covers, for example with core_clk held for over 90 ns at depth 8.
 
-core_clk must not stop for longer than the lane FIFO covers (about 100 ns at
+core_clk must not stop for longer than the lane FIFO covers (about 90 ns at
 FIFO_DEPTH 8) while a lane is enabled. After a longer stop a stream can lose
 blocks and deliver rows assembled from different positions of its lanes until
 its next marker row at most, where it stops with ALIGN_LOSS if they still
 disagree. A BIP error whose marker arrives while core_clk is stopped may go
-uncounted. Stops within the limit lose nothing.
+uncounted. A stop within this limit loses no block in the lane FIFOs, but
+the blocks queued during it reach the deskew rings together, so after a stop
+a stream whose lanes are skewed can overrun a ring, stop with ALIGN_LOSS and
+restart on a later marker row. The readers work such a backlog off with their
+spare capacity, which takes less than 1 us after a stop of 80 ns with ten
+10G streams. Beside 40G octets a 10G stream can take several microseconds,
+or keep its backlog until it restarts. The backlogs of stops that come before
+it is worked off add up, and enough of them overrun a ring even when the
+lanes are aligned.
 
 With block and marker lock held and a credit available, a block leaves on
 ``lane_valid`` at most 6 rx_clk cycles plus 5 core_clk cycles after the rx_clk
@@ -583,7 +591,7 @@ Field rules:
 - STREAM_ALIGNED bit s is high while stream unit s runs a stream. With octet m
   in 40G mode, bit 4m shows the 40G stream and bits 4m+1 to 4m+3 read 0.
 - ALIGN_LOSS bit s is set when a running stream of unit s stops for one of
-  these causes: a lane's skew beyond 61 blocks or a ring overrun, marker
+  these causes: a lane's skew beyond 60 blocks or a ring overrun, marker
   flags that disagree within one row, or the loss of marker lock on one of its
   lanes. A CONTROL change stops an octet's streams without setting it.
 - BUFFER_ERROR: a host lane holds at most 128 blocks, queued and stored
@@ -804,9 +812,9 @@ Where requests meet
        no block overtakes another.
    * - A full elastic buffer
      - The incoming block is dropped and BUFFER_ERROR is set (field rules).
-   * - A lane skewed beyond 61 blocks (781 ns) from the others of its stream
-     - The stream stops with ALIGN_LOSS and retries on the next markers. Other
-       streams are unaffected.
+   * - A lane skewed beyond 60 blocks (768 ns) from the others of its stream
+     - The stream may not start, or it stops with ALIGN_LOSS and retries on
+       the next markers. Other streams are unaffected.
    * - A leading lane relocks after its rx reset while a lagging lane of the
        same stream still holds an old marker
      - A recorded marker expires once its lane has written 62 further blocks.

@@ -171,8 +171,10 @@ The deskew address is {lane in bank, ring address[5:0]} and the elastic
 address is {host lane bit, pointer[6:0]}. A ring of 64 blocks spans 819 ns.
 Two entries are kept for the pipeline, so a lane holds at most 62 unread
 entries. A lane 61 blocks ahead of the others of its stream holds its marker
-and 61 blocks when their marker arrives, so the skew limit is 61 blocks, or
-781 ns, which meets the requirement of about 800 ns.
+and 61 blocks when their marker arrives, and that leaves one block time for
+its row to start before the lane's next write. Bank contention can take
+longer than that, so the skew limit is 60 blocks, or 768 ns, which meets the
+requirement of about 800 ns.
 
 Clocks
 ------

@@ -2703,8 +2703,9 @@ module callisto_mlg_tb;
     bench.spacing_blocks = 256;
     bench.shuffle_lanes();
     bench.random_skews(1000);
-    // Logical lanes 2 and 3 in partitions 1 and 2, lane 2 leading by 61 blocks, the most
-    // that a stream may span: it starts within five marker periods and runs.
+    // Logical lanes 2 and 3 in partitions 1 and 2, lane 2 leading by 61 blocks, one beyond
+    // the skew limit. With the other lanes within 16 blocks it starts within five marker
+    // periods and runs.
     bench.place(2, 7);
     bench.place(3, 13);
     bench.skew_bits[7] = 0;

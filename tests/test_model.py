@@ -155,7 +155,7 @@ def test_skew_past_ring_never_starts():
 
 
 @pytest.mark.parametrize("blocks, starts", [(61, True), (62, False)])
-def test_skew_limit_61_blocks(blocks, starts):
+def test_marker_expiry_at_62_blocks(blocks, starts):
     # A lane 61 blocks ahead holds its marker and 61 blocks, 62 unread entries, when the
     # lagging lane's marker arrives; 62 blocks ahead its marker has expired.
     skew_bits = [0] * bits.LANES

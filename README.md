@@ -6,7 +6,7 @@ Callisto-MLG is the receive half of a 100G multi-link gearbox port in ASAP7 at a
 
 ## Release 1.2: the mended deskew start rule
 
-Release 1.1's RTL holds a fault in the deskew start rule: a stream whose lanes are 60 or 61 blocks apart never starts, although the skew limit is 61 blocks (doc/plan.rst, Memories). Commits 1434d4c and 4bada88 mend it, and the bench's skew run now starts a 10G pair whose lanes are 61 blocks apart, which fails on release 1.1's RTL. The top was laid out again from commit 4bada88 (r25, after r24 was stopped on the first form of the mend), with lane_rx rebuilt beside it with r11's netlist (runs/r24_start_rule.rst).
+Release 1.1's RTL holds a fault in the deskew start rule: a stream whose lanes are 60 blocks apart, within the skew limit of 60 blocks (doc/plan.rst, Memories), never starts. Commits 1434d4c and 4bada88 mend it, and the bench's skew run now starts a 10G pair whose lanes are 61 blocks apart, which fails on release 1.1's RTL. The top was laid out again from commit 4bada88 (r25, after r24 was stopped on the first form of the mend), with lane_rx rebuilt beside it with r11's netlist (runs/r24_start_rule.rst).
 
 Release 1.2 is signed off at both levels: `signoff run` gives SIGNOFF PASS on lane_rx and on callisto_mlg, whole and with `--release`. Its layouts are lane_rx from r24 (the same netlist as r11) and the top from r25 after two rounds of the timing ECO (`make callisto_mlg-eco`, then `make callisto_mlg-eco2` of commits 2efc5d0 and 0b604fb). The top's whole and release runs and lane_rx's release run were made at commit 8ea8007, after lane_rx's whole run, and the hand-off views (`make handoff TOP_VARIANT=eco2`) come from the same databases, with the pin orders in doc/pins/ and the Gray-bus report in doc/gray_bus_report.txt, read from r25. The release is commit bef0352, whose message begins "Release 1.2:"; `.ci/run` passed on a clean clone of it.
 
@@ -104,7 +104,7 @@ Closed:
 - setup on the routed top by the ECO's threshold swap after its route (r22): +5.594 ps at SS and hold +3.510 ps at FF, with every own check passing; r21 had the same figures, but its ECO wrote the database after OpenROAD's extraction, which rewrote its wires, and lvs, routing and drc failed on it (runs/r21_threshold_swap.rst)
 - the top signed off: SIGNOFF PASS on r22, whole (29 checks passed, drc and ir among them) and with `--release`, and lane_rx SIGNOFF PASS with `--release` beside it; release 1.1 is marked on these layouts
 - `make signoff` in one piece from a clean checkout with an empty build folder (r23, commit 1edbacc): both levels rebuilt with r22's netlists, SIGNOFF PASS on both and every own check passing, and `make handoff` and `make gate-workload` passing in the same checkout, with views equal to r22's (the GDS in content, the SPEF but for its date line, lane_rx's database not traced)
-- the deskew start rule: a stream whose lanes are up to 61 blocks apart starts and runs (commits 1434d4c and 4bada88; bench skew, which fails on the earlier RTL, and the model's tests at 61 and 62 blocks), and the top laid out again on it (r25), with two rounds of the timing ECO, every own check and the hand-off passing on it, and signed off: SIGNOFF PASS on r25's top whole (29 checks passed) and with `--release` (30), and on lane_rx with `--release`; release 1.2 is marked on these layouts
+- the deskew start rule: a stream whose lanes are up to 60 blocks apart, the skew limit (runs/skew_and_stops.rst), starts and runs (commits 1434d4c and 4bada88; bench skew, which starts a pair 61 blocks apart and fails on the earlier RTL, and the model's tests at 61 and 62 blocks), and the top laid out again on it (r25), with two rounds of the timing ECO, every own check and the hand-off passing on it, and signed off: SIGNOFF PASS on r25's top whole (29 checks passed) and with `--release` (30), and on lane_rx with `--release`; release 1.2 is marked on these layouts
 - the workload run at +100 ppm, on the RTL and at zero delay on the synthesized and routed netlists, r14's and r23's included (runs/workload.rst)
 
 Open:
@@ -113,4 +113,7 @@ Open:
 - `make test` in a build folder that holds routed results writes lane_rx's views again from its placement. `make VIEW_SOURCE=6_final lane_rx-views` must follow it before any run on the top.
 - mutants that survive the bench: top 18, 24, 91, 92 and 96, lane_rx 7, 12, 19, 21, 101 and 105 (the bars are met, no pin shows any of them, and doc/plan.rst (Surviving mutants) gives the reason for each; top 18 and 92 need a queue state that no input reaches).
 - the latency run's partition phases are fixed so that no bank write waits in a measured row, which the run counts. With random phases, rows with an insertion have left at 15 cycles behind such waits, so the 14-cycle figure holds only without bank contention, as the requirements state it.
+- core_clk stops within the lane FIFO's cover (about 90 ns at depth 8) lose no block in the FIFOs, but a stream whose lanes are skewed can then overrun its ring, stop with ALIGN_LOSS and restart on a later marker row, and the backlogs of stops that come before it is worked off add up even on aligned lanes (doc/interface.rst, lane_rx ports; runs/skew_and_stops.rst). The requirements give core_clk as a running clock, so the outcome is stated and the design is not changed for it.
+- the readers work off a backlog slowly on a 10G stream beside 40G octets: after one 80 ns stop with both octets in 40G mode, one 10G stream took 1.8 to 6.4 us in 3 of 32 runs and kept its backlog to the end of the run (40 us) in a fourth, against less than 1.2 us in the other 28 runs and less than 0.9 us in all 32 runs with ten 10G streams. The cause in the readers' arbitration or credits was not traced (runs/skew_and_stops.rst).
+- the runs of runs/skew_and_stops.rst (all ten streams at 60, 60.5 and 61 blocks of skew, and the core_clk stops) were made on a copy of the bench that is not kept, and no project test covers them. The bench's skew run starts one pair 61 blocks apart beside lanes within 16 blocks, and its stall run holds core_clk for 28 to 40 ns at a time.
 - the lane FIFO overflow runs only in the partition's own bench (`+overflow`) and reaches the FIFOs of partitions 0 and 1, so a mutant of the top's draw in a FIFO of partition 2 or 3 meets no overflow
